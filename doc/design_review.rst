@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Every finding below was
+fixed in the plan before the RTL. Rows 12 to 15 come from a second review of the
+architecture changes that followed (early release, flush on disable, the core
+counters on the always-on branch, the concealment edge rules).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Path A loses packet n and B's copy comes 2 us later. With release only
+       when the head itself is due, the stream stalls until n is due, the
+       buffer needs 150 of 128 pages, and good packets are dropped on both
+       paths.
+     - high
+     - The head is released when it is complete and it or any later complete
+       packet is due, so occupancy stays at the playout delay.
+     - ``test=skew``, message model
+   * - 2
+     - A's header sets the slot, B's copy is dropped as a duplicate, then A's
+       copy ends with a MAC error or runs out of pages. Neither copy survives.
+     - high
+     - Slot states empty, filling and complete. A copy that meets a filling
+       slot is written too, the first good end completes the slot, and an
+       errored copy returns its pages.
+     - ``test=copy_error``, message model, pipeline model
+   * - 3
+     - A stream is enabled with head 0 and the sender starts at 40,000. Every
+       packet is late, and a time-out walks the head through the sequence space
+       and declares a slow stream's packets lost before they are sent.
+     - high
+     - A stream starts unlocked and the first header sets the head. It relocks
+       after 64 headers outside the window while it holds no packet. There is no
+       time-out, a loss needs a later complete packet that is due.
+     - ``test=lock``
+   * - 4
+     - A reset of the MAC side clears the FIFO write pointer while the read
+       pointer stays at 5, so the core reads stale words and joins two packets.
+       A counter read into a domain in reset never ends.
+     - high
+     - Each FIFO takes both resets, crossed into the other side, and holds its
+       pointers at zero until both are out of reset. The core drops its open
+       copy. A counter read into a domain in reset ends with ``pslverr``.
+     - ``test=reset_each``, ``test=reset_all``
+   * - 5
+     - The gated core branches get no clock during reset, so their synchronous
+       resets never act. Busy flags power up random and ``m_pkt_tvalid`` is
+       unknown after reset.
+     - high
+     - The root gates are held open during reset and for 4 cycles after. The
+       busy flags sit on the always-on branch.
+     - four-state reset simulation, ``test=reset_all``
+   * - 6
+     - With a short playout delay the reader overtakes the writer, and a due
+       time read from a reused descriptor is stale, so a missing head is
+       declared lost at once.
+     - high
+     - Due times live in the slot flip-flops, written at the test-and-set. Only
+       complete packets are released.
+     - ``test=loss_reorder`` with the shortest delay, pipeline model
+   * - 7
+     - The scheduler declares the head lost in the cycle in which the merge
+       judges the head's first copy. Six pages leak, or the packet is filed 64
+       sequence numbers away.
+     - medium
+     - The scheduler never moves the head of the stream that the merge judges
+       in that cycle.
+     - pipeline model, ``test=collide``
+   * - 8
+     - 256-byte pages round packets up, so the window misses 10 us for most
+       sizes (1,400 bytes gives 9.85 us, 257 bytes 6.6 us).
+     - high
+     - 64-byte pages, 512 of them, links in flip-flops, 128 descriptors in the
+       64x28 macros. 10 us holds from 179 to 1,460 bytes, and the largest delay
+       per size, second copy included, is given in the specification.
+     - specification window table, ``test=workload`` and ``test=exhaust`` at the
+       worst sizes
+   * - 9
+     - Clocking the SRAMs early to meet their 50 ps hold uses the whole 80 ps
+       skew limit once the offset found at FF is scaled to SS.
+     - medium
+     - SRAM clock pins are balanced with the registers, and their input hold is
+       met by delay cells, about 200 um2 of the hold-buffer budget.
+     - flow run: skew script with macro pins, hold-buffer area report
+   * - 10
+     - The 760 ps stage budget left out the clock derate on unshared clock paths
+       and the skew between gated branches, and the heads fed the judging loop
+       from another branch.
+     - medium
+     - Merge, slots, heads and scheduler share one branch. About 700 ps within
+       a branch and 650 ps between branches, 30 ps target between branch means.
+     - flow run: placed timing at SS after the first synthesis
+   * - 11
+     - ``m_pkt_tready`` registered at its pin cannot hold a valid/ready stream
+       without repeating or losing a beat.
+     - medium
+     - The live ready drives the output register enables, the one stated
+       exception to registered ports (about 450 ps left on that path).
+     - ``test=workload`` with random decoder back-pressure
+   * - 12
+     - The leading path returns after an outage at full rate while the trailing
+       path's packets wait for their due time. The buffer overfills and good
+       copies end for lack of pages.
+     - high
+     - While fewer than 48 pages or 4 descriptors are free, complete heads are
+       released early. A loss is never declared early.
+     - ``test=skew``, ``test=exhaust``
+   * - 13
+     - A core counter is read while every stream is disabled. The packet branch
+       is gated off, the snapshot is never taken and the APB hangs.
+     - high
+     - The core counters and their snapshot registers sit on the always-on
+       branch.
+     - ``test=apb``
+   * - 14
+     - A stream is disabled while it holds packets. Its pages and descriptors
+       are never freed, and when it is enabled again it starts from a stale head.
+     - high
+     - Disable flushes the stream: copies in flight are aborted, complete packets
+       discarded, pages and descriptors returned, the stream unlocked. A new
+       enable waits for the flush, and ``SSTAT`` shows it.
+     - ``test=apb``
+   * - 15
+     - Concealment takes the top row of a frame from the previous frame, and
+       lane 0 at the start of a line has no left value.
+     - medium
+     - Edge rules: the first precinct row uses the left value only, the start of
+       a line uses the value above only, and both together give 0.
+     - ``test=conceal``
+
+Left to the design, because the plan does not decide them: the descriptor layout,
+the number of cycles of the due search, the APB register map and the minimum
+reset lengths. They are set in the specification and the Interface document.
