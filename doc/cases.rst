@@ -24,11 +24,13 @@ by precinct:
 - stream 0 alternates low-band and high-band lines in each precinct
 - stream 1 opens every precinct with a high-band line, so the start of
   precinct falls on a beat that does not count in the row store
-- stream 2 has 16 low-band beats per precinct and nothing else, and sends its
-  last five precincts back to back
+- stream 2 has 16 low-band beats and a two-beat high band line per precinct,
+  and sends its last five precincts back to back
 - stream 3 has 136 low-band beats per precinct, eight past its 128-beat region
 
-Every low-band row is at least 16 beats long. Of the 33 precincts, 16 are
+Every low-band row is at least 16 beats long, and every precinct ends with a
+high-band line, so the row store's spacing rule holds however the file is
+replayed. Of the 33 precincts, 16 are
 lost. Most are drawn at random, and we force the edge cases: a lost first
 precinct row (left only, zero at the start of each line), two lost rows in
 succession and a lost row below a received one. Every stream begins with a

@@ -232,5 +232,6 @@ Software and neighbours
 * Set ``DELAY`` from the largest playout delay for the stream's payload size in
   the specification (at most 1,250 units, 10 us).
 * The decoder must send each band line as consecutive beats, begin with a first
-  precinct row after a reset or enable, and keep every low-band row at least 16
-  beats long.
+  precinct row after a reset or enable, keep every low-band row at least 4
+  beats long, and put a beat with no low band (or an idle cycle) before each
+  low-band row and between low-band beats of different streams.

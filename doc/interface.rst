@@ -614,8 +614,11 @@ floor(512 / ``NUM_STREAMS``) beats (128 beats, 512 coefficients, at four
 streams). Beats beyond that are not stored.
 
 The low-band row of a stream (the low-band beats of one precinct) must be at
-least 16 beats long. A shorter row can read a beat index before the previous
-row's write of it has landed, and then rebuilds from an older row.
+least 4 beats long. A low-band beat that starts a row, or that follows a
+low-band beat of another stream, must come after at least one cycle with no
+low-band beat (a high-band beat or an idle cycle). Outside these rules a
+row-store write can be lost, and a later lost beat at that index then rebuilds
+from an older row.
 
 The row store is not cleared by reset. After a reset of the core, and after a
 stream is enabled, the decoder must begin with a precinct in the first precinct
@@ -975,8 +978,9 @@ below, or the order is stated to be free.
        cycle. The two writers each hold their own prefetched page, so they never
        get the same page.
    * - Row store read and write-back on one macro
-     - The read wins and the write waits in its queue. With rows of at least 16
-       low-band beats a read never targets a beat whose write is still queued.
+     - The read wins and the write waits in its one-entry queue. Under the row
+       length and spacing rules a read never targets a beat whose write is
+       still queued.
    * - Counter increment and snapshot copy in one cycle
      - The copy takes the value before the increment, and the increment is kept.
    * - APB access while a counter snapshot is pending

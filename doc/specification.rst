@@ -576,23 +576,42 @@ Pipeline, counted in rising edges from the input handshake (edge 0):
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 88
+   :widths: 12 22 66
 
    * - edge
+     - clock
      - step
    * - 0
-     - ``s_coef`` port register (clock ``clk_port``)
+     - ``clk_aon``
+     - ``s_coef`` port register
    * - 1
-     - beat registered in the unit, row-store read request registered beside the
-       macro (even or odd beat)
+     - ``clk_aon``
+     - low-band beat index from sop, row-store address (stream region plus
+       index), read and store flags
    * - 2
-     - macro read
+     - ``clk_cnc``
+     - beat registered in the branch, row-store read issued to the even or odd
+       macro
    * - 3
-     - row data registered
+     - ``clk_cnc``
+     - macro output registered, with only the bank select in front
    * - 4
-     - rebuilt beat registered, write-back queued for low-band beats
+     - ``clk_cnc``
+     - partial sums of the row above per lane, the stream's stored left value,
+       output selects
    * - 5
-     - ``m_coef`` port register
+     - ``clk_aon``
+     - ``m_coef`` port register, loaded from the lane recursion; the left value
+       and the write-back are registered on ``clk_cnc`` at the same edge
+   * - 6
+     - ``clk_cnc``
+     - write-back into the row store (or into its queue)
+
+The index stage runs on the always-on clock because the branch gate enable is
+registered: a beat taken after an idle period opens the gate in time for edge 2
+and not earlier. The recursion from lane 3 of one beat to lane 0 of the next is
+one adder per lane after an AND-OR select, since the weighted sum of the row
+above is formed a cycle earlier.
 
 The unit never stalls and the latency is exactly 5 cycles for every beat, within
 the limit of 8 set by the inverse DWT's line buffers.
@@ -605,18 +624,27 @@ low-band sequence, 2,048 coefficients in all. Each stream owns floor(512 /
 ``NUM_STREAMS``) beats, 128 beats (512 coefficients) at four streams, and beats
 beyond that are not stored. The beat index counts low-band beats from sop, per
 stream. Every low-band beat that leaves the unit, received or rebuilt, is written
-back at its index. A small write queue per macro holds a write while the macro is
-read, because the read has a fixed slot in the pipeline and the write does not.
+back at its index. A one-entry write queue per macro holds a write while the
+macro is read, because the read has a fixed slot in the pipeline and the write
+does not. The read wins a conflict.
 
-Minimum low-band row length. A beat's read happens at edge 2 after its handshake
-and its write is queued at edge 4. A write waits only in cycles in which its
-macro is read. Reads of one stream's low-band sequence alternate between the two
-macros, and we allow a write up to 10 cycles in its queue, so it lands by edge
-15. The same index of the next precinct row is read at edge 2 after a handshake
-that comes at least L cycles later, where L is the number of low-band beats in a
-row, because every beat takes a cycle. The read therefore sees the write when L +
-2 > 15. We require L of at least 16 beats, which leaves two spare cycles. A shorter
-row reads the value before the previous row's write lands.
+Minimum low-band row length and spacing. During lost rows the two single-port
+macros are busy in almost every cycle, so two rules on the coefficient stream
+keep every write-back ahead of the next row's read of the same index:
+
+* a low-band row holds at least 4 beats
+* a low-band beat that starts a precinct's low-band row, or that follows a
+  low-band beat of another stream, comes after at least one cycle with no
+  low-band beat
+
+An exhaustive search of the queue and port schedule over one to three streams
+with odd and even region sizes showed that a one-entry queue then never drops a
+write and a write waits at most one cycle, and that rows of 2 or 3 beats read
+stale values. A decoder meets the spacing rule in practice, because high-band
+beats follow the low band of every precinct. Outside these rules a write can be
+dropped when a read meets a full queue, and that index keeps the older row's
+value. The latency never changes. The search did not finish for four streams,
+so that case rests on simulation.
 
 Memories
 --------

@@ -24,11 +24,13 @@ KIND_END = 0xFF
 
 # Band lines of one precinct per stream: (low band, beats). Stream 1 opens its
 # precincts with a high band line, stream 2 has the shortest low-band row and
-# stream 3 a row longer than its 128-beat region.
+# stream 3 a row longer than its 128-beat region. Every precinct ends with a
+# high band line, so each low-band row starts after a beat with no low band, as
+# the row store's spacing rule requires.
 PRECINCT_LAYOUT = {
     0: [(1, 10), (0, 10), (1, 6), (0, 6), (1, 6), (0, 6), (0, 12)],
-    1: [(0, 8), (1, 16), (0, 16), (1, 4)],
-    2: [(1, 16)],
+    1: [(0, 8), (1, 16), (0, 16), (1, 4), (0, 4)],
+    2: [(1, 16), (0, 2)],
     3: [(1, 40), (1, 48), (1, 48), (0, 8)],
 }
 ROWS_PER_FRAME = {0: 4, 1: 3, 2: 5, 3: 3}
