@@ -67,8 +67,8 @@ two-flop synchronizer in its own domain, so the chip needs no synchronizer of it
 own, and the resets may be asserted and released in any order, alone or
 together.
 
-* Every reset pin must be held low for at least 20.5 ns with the nominal clocks:
-  at least 23 ``clk_core`` cycles, 8 ``rx_clk`` cycles and 2 ``pclk`` cycles.
+* Every reset pin must be held low for at least 30.7 ns with the nominal clocks:
+  at least 34 ``clk_core`` cycles, 12 ``rx_clk`` cycles and 3 ``pclk`` cycles.
 * Every clock must run during a reset. A domain whose clock is stopped is not
   cleared.
 * A domain accepts transfers from the third rising edge of its clock after its

@@ -632,8 +632,10 @@ The port is an APB slave (AMBA APB Protocol Specification, APB3 with ``pready``
 and ``pslverr``). Registers are 32 bits wide and every access is a full word.
 ``apb_prdata``, ``apb_pready`` and ``apb_pslverr`` are registered.
 
-* Reads of plain registers and every write complete in the first access cycle
-  (``apb_pready`` = 1 in the first cycle with ``apb_penable`` = 1).
+* Reads of plain registers and every write take one wait state: ``apb_pready``
+  is 1 in the second cycle with ``apb_penable`` = 1. The inputs are registered
+  at the pins and the outputs are registers, so the first access cycle cannot
+  complete.
 * A counter read holds ``apb_pready`` low until the counter's value has arrived
   from its domain (see counter reads).
 * A read of an unmapped address returns 0 with ``apb_pslverr`` = 0.
@@ -846,10 +848,12 @@ behind it is in reset.
 Minimum lengths
 ~~~~~~~~~~~~~~~
 
-Every reset pin must be held low for at least 20 ns, with every clock running.
+Every reset pin must be held low for at least 30 ns, with every clock running.
 The length is set by the slowest synchronizer that must see the reset: each
-reset must be seen in ``pclk`` (STATUS and the counter handshake), and a level
-that lasts two periods of a clock is sampled cleanly by it at least once. The
+reset must be seen in ``pclk`` (STATUS and the counter handshake), a level
+that lasts two periods of a clock is sampled cleanly by it at least once, and a
+``presetn`` pulse must also outlast the echo of a counter request left open by
+the reset (up to three ``rx_clk`` cycles and three ``pclk`` edges). The
 derivation is in the specification.
 
 .. list-table::
@@ -862,29 +866,29 @@ derivation is in the specification.
      - ``pclk`` cycles
      - must be seen by
    * - ``rst_core_n``
-     - 23
-     - 8
-     - 2
+     - 34
+     - 12
+     - 3
      - core, both FIFO write sides, APB
    * - ``rx_rst_a_n``
-     - 23
-     - 8
-     - 2
+     - 34
+     - 12
+     - 3
      - MAC domain A, FIFO A read side, APB
    * - ``rx_rst_b_n``
-     - 23
-     - 8
-     - 2
+     - 34
+     - 12
+     - 3
      - MAC domain B, FIFO B read side, APB
    * - ``presetn``
-     - 23
-     - 8
-     - 2
+     - 34
+     - 12
+     - 3
      - APB, and the enables in every domain
 
-Each count must be met: 23 ``clk_core`` cycles are 20.4 ns, 8 ``rx_clk`` cycles
-20.5 ns and 2 ``pclk`` cycles 20 ns. With the nominal clocks, a reset of 20.5 ns
-meets all of them. In shift mode the synchronizers are bypassed and the reset
+Each count must be met: 34 ``clk_core`` cycles are 30.2 ns, 12 ``rx_clk``
+cycles 30.7 ns and 3 ``pclk`` cycles 30 ns. With the nominal clocks, a reset of
+30.7 ns meets all of them. In shift mode the synchronizers are bypassed and the reset
 pins act directly and synchronously on ``scan_clk``.
 
 One domain alone

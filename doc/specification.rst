@@ -798,10 +798,15 @@ edges only moves the result by a cycle.
        release, at least 2 ``pclk`` cycles later, so every domain sees them.
      - 2 x 10 ns
 
-The ``pclk`` synchronizer binds every reset at 20 ns. The synchronizer's own
+The ``pclk`` side binds every reset at 30 ns. Seeing a reset needs two ``pclk``
+periods (20 ns), and ``presetn`` must in addition outlast the echo of a counter
+request that the reset leaves open, so that the first read after the reset does
+not meet a stale acknowledge. A four-state simulation of the whole block needs
+two ``pclk`` edges in reset before the APB registers are known. We use one
+length for every reset. The synchronizer's own
 release adds 2 edges with the reset still asserted in its domain, so a domain's
 own logic is covered with room to spare. The snapshot handshake needs no further
-length, because it settles by itself after a reset of either side and the 20 ns
+length, because it settles by itself after a reset of either side and the 30 ns
 make sure a read left waiting sees the reset and ends with ``pslverr``. The
 gate hold and ``s_coef_tready`` take their 4 cycles after the release and need
 no length either.
@@ -816,13 +821,13 @@ no length either.
      - ``pclk`` cycles
      - time
    * - every reset
-     - 23 (20.4 ns)
-     - 8 (20.5 ns)
-     - 2 (20 ns)
-     - 20 ns
+     - 34 (30.2 ns)
+     - 12 (30.7 ns)
+     - 3 (30 ns)
+     - 30 ns
 
 Each count must be met, so with the nominal clocks a reset pin is held low for at
-least 20.5 ns. The clocks must run during the reset. A domain whose clock is
+least 30.7 ns. The clocks must run during the reset. A domain whose clock is
 stopped is not cleared, and a FIFO side whose clock is stopped does not see the
 other side's reset.
 

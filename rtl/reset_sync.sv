@@ -1,0 +1,25 @@
+// Reset synchronizer with asynchronous assertion and two-flop release.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic rst
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_q <= 1'b0;
+      stage2_q <= 1'b0;
+    end else begin
+      stage1_q <= 1'b1;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  // In shift the tester drives the reset pin directly and synchronously.
+  assign rst = test_mode ? ~rst_n : ~stage2_q;
+
+endmodule
