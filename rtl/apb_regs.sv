@@ -114,15 +114,19 @@ module apb_regs
 
   // ADDRESS DECODE
   // The setup phase is seen one cycle late, in the first access cycle, and
-  // the answer is driven from registers in the second.
+  // the answer is driven from registers in the second. An access phase with no
+  // transfer behind it is taken as a new transfer, because its setup phase
+  // fell in the reset and the master still waits for pready.
   logic       setup;
+  logic       done_q;                 // the held access phase is answered
+  logic       wait_q;                 // counter read in progress
   logic [3:0] stream_field;
   logic       is_stream;
   logic       is_counter;
   logic [1:0] counter_domain;         // 0 rx A, 1 rx B, 2 core
   logic [5:0] counter_index;
 
-  assign setup        = psel_q & ~penable_q & ~rst;
+  assign setup        = psel_q & ~rst & (~penable_q | (~wait_q & ~done_q));
   assign stream_field = paddr_q[7:4];
   assign is_stream    = (paddr_q[11:8] == 4'h1) & (stream_field < 4'(NS));
 
@@ -231,7 +235,6 @@ module apb_regs
   logic [2:0]  req_q;
   logic [2:0]  pending;
   logic        issue_ok;
-  logic        wait_q;                // counter read in progress
   logic        issued_q;              // its request has been toggled
   logic [1:0]  domain_q;
   logic [5:0]  index_q;
@@ -297,6 +300,16 @@ module apb_regs
   assign snap_core_req = req_q[2];
 
   // RESPONSE
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_q <= 1'b0;
+    end else if (start_plain | (start_counter & target_in_reset) | (wait_q & target_in_reset) | answered) begin
+      done_q <= 1'b1;
+    end else if (~psel_q | ~penable_q) begin
+      done_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       apb_pready  <= 1'b0;

@@ -353,8 +353,18 @@ module buffer_reader
   end
 
   always_ff @(posedge clk_port) begin
-    if (port_load) begin
+    if (pop) begin
       m_pkt_tdata <= fifo_data_q[read_slot];
+    end
+  end
+
+  // The sideband loads only from written entries, so it is never unknown.
+  always_ff @(posedge clk_port) begin
+    if (rst) begin
+      m_pkt_tkeep <= '0;
+      m_pkt_tlast <= 1'b0;
+      m_pkt_tuser <= '0;
+    end else if (pop) begin
       m_pkt_tkeep <= head_keep;
       m_pkt_tlast <= fifo_last_q[read_slot];
       m_pkt_tuser <= fifo_user_q[read_slot];

@@ -390,6 +390,13 @@ module conceal
   always_ff @(posedge clk_port) begin
     if (pa_valid_q) begin
       m_coef_tdata <= lanes;
+    end
+  end
+
+  always_ff @(posedge clk_port) begin
+    if (rst) begin
+      m_coef_tuser <= '0;
+    end else if (pa_valid_q) begin
       m_coef_tuser <= pa_user_q;
     end
   end

@@ -258,8 +258,6 @@ module rx_parser
   logic                forward_q;       // packet in progress is being written
   logic                pending_q;       // error end still owed to the FIFO
   logic [STREAM_W-1:0] packet_stream_q;
-  logic [31:0]         packet_ts_q;
-  logic [4:0]          packet_fcount_q;
   logic                is_header;
   logic                is_body;
   logic                header_mac;
@@ -271,7 +269,6 @@ module rx_parser
   logic                body_write;
   logic                body_overflow;
   logic                pending_write;
-  logic                good_end;
 
   assign is_header      = dec_valid_q & dec_sop_q & ~dec_abort_q;
   assign is_body        = dec_valid_q & ~dec_sop_q & forward_q;
@@ -284,8 +281,6 @@ module rx_parser
   assign body_write     = is_body & ~fifo_wr_full;
   assign body_overflow  = is_body & fifo_wr_full;
   assign pending_write  = pending_q & ~fifo_wr_full;
-  assign good_end       = dec_eop_q & ~dec_mac_q & ~dec_over_q & ~dec_abort_q
-                        & (header_write | body_write);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -309,8 +304,6 @@ module rx_parser
   always_ff @(posedge clk) begin
     if (header_write) begin
       packet_stream_q <= hit_stream;
-      packet_ts_q     <= {dec_data_q[39:32], dec_data_q[47:40], dec_data_q[55:48], dec_data_q[63:56]};
-      packet_fcount_q <= {dec_data_q[98:96], dec_data_q[111:110]};
     end
   end
 
@@ -332,26 +325,26 @@ module rx_parser
   end
 
   // LAST FORWARDED TIMESTAMP PER STREAM
-  logic [31:0] end_ts;
-  logic [4:0]  end_fcount;
+  // Every forwarded packet sets the reference, also one that later ends in error.
+  logic [31:0] header_ts;
+  logic [4:0]  header_fcount;
 
-  assign end_ts     = dec_sop_q ? {dec_data_q[39:32], dec_data_q[47:40], dec_data_q[55:48], dec_data_q[63:56]}
-                                : packet_ts_q;
-  assign end_fcount = dec_sop_q ? {dec_data_q[98:96], dec_data_q[111:110]} : packet_fcount_q;
+  assign header_ts     = {dec_data_q[39:32], dec_data_q[47:40], dec_data_q[55:48], dec_data_q[63:56]};
+  assign header_fcount = {dec_data_q[98:96], dec_data_q[111:110]};
 
   for (genvar s = 0; s < NS; s++) begin : g_last
     always_ff @(posedge clk) begin
       if (rst | ~enable[s]) begin
         last_valid_q[s] <= 1'b0;
-      end else if (good_end & (write_stream == STREAM_W'(s))) begin
+      end else if (header_write & (hit_stream == STREAM_W'(s))) begin
         last_valid_q[s] <= 1'b1;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (good_end & (write_stream == STREAM_W'(s))) begin
-        last_ts_q[s]     <= end_ts;
-        last_fcount_q[s] <= end_fcount;
+      if (header_write & (hit_stream == STREAM_W'(s))) begin
+        last_ts_q[s]     <= header_ts;
+        last_fcount_q[s] <= header_fcount;
       end
     end
   end
@@ -361,7 +354,7 @@ module rx_parser
     if (rst) begin
       events <= '0;
     end else begin
-      events[0] <= good_end;
+      events[0] <= header_write;
       events[1] <= header_checked & ~any_hit;
       events[2] <= (is_header & ~header_mac & header_short) | (header_checked & any_hit & header_bad);
       events[3] <= body_write & dec_over_q;
