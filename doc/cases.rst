@@ -18,7 +18,7 @@ each lane with the closed form that the hardware uses and the unit tests check
 it against the lane-by-lane definition for every combination of extreme values
 and edge flags.
 
-The vectors hold 1,868 beats of four streams (``NUM_STREAMS`` = 4), interleaved
+The vectors hold 1,924 beats of four streams (``NUM_STREAMS`` = 4), interleaved
 by precinct:
 
 - stream 0 alternates low-band and high-band lines in each precinct
@@ -30,13 +30,13 @@ by precinct:
 
 Every low-band row is at least 16 beats long, and every precinct ends with a
 high-band line, so the row store's spacing rule holds however the file is
-replayed. Of the 33 precincts, 16 are
-lost. Most are drawn at random, and we force the edge cases: a lost first
-precinct row (left only, zero at the start of each line), two lost rows in
-succession and a lost row below a received one. Every stream begins with a
-first precinct row, so no lost beat reads a row-store entry that was not
-written since reset. Coefficients are -32768 or 32767 in a quarter of the
-lanes. Input data of lost beats is random and must be ignored.
+replayed. Of the 33 precincts, 16 are lost (1,132 beats). Most are drawn at
+random, and we force the edge cases: a lost first precinct row (left only, zero
+at the start of each line), two lost rows in succession and a lost row below a
+received one. Every stream begins with a first precinct row, so no lost beat
+reads a row-store entry that was not written since reset. Coefficients are
+-32768 or 32767 in a quarter of the lanes. Input data of lost beats is random
+and must be ignored.
 
 The output does not depend on timing. The bench may drive the beats in any
 cycles and may replay the file back to back any number of times with the same
@@ -53,7 +53,16 @@ scheduler and the reader. A copy arrives as a whole packet at its start time,
 which is also the PTP time of its header. Words arrive every two beats of
 2.56 ns, a page is taken at every fourth word and the end comes after the last
 beat. The reader works through a record queue in order, and while the queue is
-full the scheduler waits. Decoder stall windows hold the reader.
+full the scheduler waits.
+
+The reader reads one word per cycle into an output buffer of nine beats, the
+8-word FIFO in front of the ``m_pkt`` port registers and the port register
+itself. A word is read only with a credit, which comes back when the beat read
+nine beats earlier has left the port. In a decoder stall window the reader
+therefore keeps taking records until nine beats are waiting, and then stops.
+A released packet frees its descriptor and pages once its last word has been
+read from the banks, not when it leaves the port. The pool walks one chain at
+a time and returns a page every two cycles.
 
 The model leaves out FIFO overflow (the core drains the ingress FIFOs faster
 than a link fills them), resets, stream disable and flush, tag errors and the
@@ -78,7 +87,7 @@ the cases where the pool never runs low (all but ``exhaust``), a record of kind
 00 or 01 never leaves the block before its ``model_ns``, which the bench may
 check as a lower bound.
 
-The generator runs each case in 32 timing variants and fails if any of them
+The generator runs each case in 64 timing variants and fails if any of them
 changes the outcome. A case is therefore committed only if its result holds
 for the timing in the table below, and the races inside that range have been
 designed out with margin.
@@ -98,6 +107,16 @@ designed out with margin.
    * - pool and record queue
      - 512 pages with 9 records waiting, or 509 pages (prefetched pages held
        back) with 4 records waiting
+   * - output buffer
+     - nine beats, or none (the reader stops as soon as a stall window opens)
+
+The output buffer matters only inside a stall window, where the packets that
+the reader has read completely free their descriptors and pages before the
+window closes. In ``exhaust`` each window opens before any packet is due, and
+the first packet to fall due in it is longer than nine words (1,460 bytes in
+the page phase, 400 bytes in the descriptor phase). The reader stops inside
+that packet and frees nothing until the window closes, whatever the depth of
+the buffer.
 
 Random back-pressure on ``m_pkt_tready`` outside the stall windows is allowed
 if ``tready`` is high in at least half of the cycles.
@@ -267,8 +286,9 @@ stream and the counts are those of the expected file.
      - 49.7
    * - ``exhaust``
      - all pages used during a 16 us stall, then all descriptors during a
-       7.4 us stall, then early release of a stream with a 10 us delay at twice
-       the line rate over both links
+       7.4 us stall (one-page packets after one of 400 bytes), then early
+       release of a stream with a 10 us delay at twice the line rate over both
+       links
      - 186
      - 30
      - 74.9
@@ -286,7 +306,7 @@ The cases are rewritten with::
 
     python3 model/gen_cases.py
 
-which takes about ten seconds and needs only the Python standard library. The
+which takes about 25 seconds and needs only the Python standard library. The
 unit tests of the model run with ``python3 -m pytest tests/model``. They check
 the arithmetic, the packet rules on small hand-made cases, that the committed
 files equal a fresh generation, that replaying the files through the readers

@@ -959,7 +959,8 @@ below, or the order is stated to be free.
        the slot empty, so the header writes a new first copy.
    * - Merge and scheduler on one stream in one cycle
      - The scheduler never moves the head of the stream whose header is judged
-       in that cycle. It skips that stream and acts on a later visit.
+       in that cycle. It keeps its decision and acts in the next cycle in which
+       that stream is not judged.
    * - Flush and merge on one stream
      - A header of a flushing stream is dropped as inactive. Copies in flight are
        aborted, and their ends free their pages.

@@ -384,9 +384,13 @@ due, which keeps the buffer from overfilling when a path returns after an outage
 A loss is never declared early.
 
 The scheduler never moves the head of the stream that the merge judges in the
-same cycle. It skips that visit and acts on the next one, so an arrival and a
-release or loss never meet on one slot. Records go through a queue of 4 to 8
-entries to the reader.
+same cycle. Its act cycle then keeps the due result and acts in the next cycle
+in which no header of that stream is judged, so an arrival and a release or loss
+never meet on one slot. It also waits a cycle when the release queue is full,
+and when the head slot was written in the previous cycle, so that the head state
+it decides on is current. Records go through a queue of 4 entries to the
+reader. A disabled stream is walked from its head, one slot per visit, so a
+flush takes at most 64 visits.
 
 Release rate
 ~~~~~~~~~~~~
