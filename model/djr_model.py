@@ -14,12 +14,14 @@ MAX_PAYLOAD = 1460
 POOL_LOW_PAGES = 48
 POOL_LOW_DESCS = 4
 RELOCK_HEADERS = 63
+OUTPUT_BEATS = 9                # output FIFO of 8 words and the m_pkt port register
 OVERSIZE_END_BYTES = (MAX_PAYLOAD // 16 + 1) * 16    # the word that crosses 1,460 bytes ends it
 
 # TIMING IN PICOSECONDS
 RX_BEAT_PS = 2560
 CORE_CYCLE_PS = 888
 UNIT_PS = 8000
+FREE_PAGE_PS = 2 * CORE_CYCLE_PS
 
 # COEFFICIENT SIDEBAND
 CU_LOST = 0
@@ -365,7 +367,8 @@ EV_READER = 5
 class PacketPathModel:
     def __init__(self, configs, header_latency_ns=(0, 0), schedule_delay_ns=0,
                  reader_latency_ns=0, word_ns=CORE_CYCLE_PS / 1000, free_delay_ns=0,
-                 num_pages=NUM_PAGES, num_descs=NUM_DESCS, queue_depth=8, stalls=()):
+                 num_pages=NUM_PAGES, num_descs=NUM_DESCS, queue_depth=8, stalls=(),
+                 output_beats=OUTPUT_BEATS):
         self.configs = configs
         self.queue_depth = queue_depth
         self.stalls = sorted((int(start * 1000), int(stop * 1000)) for start, stop in stalls)
@@ -374,6 +377,8 @@ class PacketPathModel:
         self.reader_latency = int(round(reader_latency_ns * 1000))
         self.word_ps = int(round(word_ns * 1000))
         self.free_delay = int(round(free_delay_ns * 1000))
+        self.output_beats = output_beats
+        self.free_walk_end = 0
         self.free_pages = num_pages
         self.free_descs = num_descs
         self.min_free_pages = num_pages
@@ -386,6 +391,8 @@ class PacketPathModel:
         self.now = 0
         self.reader_queue = deque()
         self.reader_busy = False
+        self.port_times = deque(maxlen=output_beats)
+        self.port_last = 0
         self.last_output = 0
         self.records = []
 
@@ -517,7 +524,13 @@ class PacketPathModel:
         self.note_pool()
 
     def release_pool(self, pages, desc):
-        self.push(self.now + self.free_delay, EV_FREE, pages, int(desc))
+        # The pool walks one chain at a time and returns a page every two cycles.
+        start = max(self.now + self.free_delay, self.free_walk_end)
+        if desc:
+            self.push(start, EV_FREE, 0, 1)
+        for page in range(pages):
+            self.push(start + page * FREE_PAGE_PS, EV_FREE, 1, 0)
+        self.free_walk_end = start + pages * FREE_PAGE_PS
 
     def pool_low(self):
         return self.free_pages < POOL_LOW_PAGES or self.free_descs < POOL_LOW_DESCS
@@ -602,28 +615,40 @@ class PacketPathModel:
             return
         record, pages = self.reader_queue.popleft()
         words = 1 if record.loss else words_of(record.length)
-        finish = self.output_time(self.now + self.reader_latency, words * self.word_ps)
+        issue = self.now + self.reader_latency
+        for _ in range(words):
+            issue = self.read_word(issue) + self.word_ps
         self.reader_busy = True
-        self.push(finish, EV_READER, record, pages)
+        self.push(issue, EV_READER, record, pages)
 
     def reader_done(self, record, pages):
         self.reader_busy = False
-        self.last_output = self.now
+        self.last_output = max(self.last_output, self.now)
         if not record.loss:
             self.release_pool(pages, True)
         self.reader_start()
 
-    def output_time(self, start, duration):
-        """End of an output transfer that pauses while the decoder holds tready low."""
-        time = start
+    def read_word(self, time):
+        """Bank read time of the next word, given the earliest time the reader can issue it.
+
+        A read needs a credit, which comes back when the word issued
+        output_beats words before has left the m_pkt port. With no output
+        buffer the reader stops for the whole stall window.
+        """
+        if self.output_beats == 0:
+            time = self.after_stall(time)
+            leave = time
+        else:
+            if len(self.port_times) == self.output_beats:
+                time = max(time, self.port_times[0])
+            leave = self.after_stall(max(time, self.port_last + CORE_CYCLE_PS))
+            self.port_times.append(leave)
+        self.port_last = leave
+        self.last_output = max(self.last_output, leave)
+        return time
+
+    def after_stall(self, time):
         for stall_start, stall_stop in self.stalls:
-            if stall_stop <= time:
-                continue
-            if time >= stall_start:
-                time = stall_stop
-                continue
-            if time + duration <= stall_start:
-                break
-            duration -= stall_start - time
-            time = stall_stop
-        return time + duration
+            if stall_start <= time < stall_stop:
+                return stall_stop
+        return time

@@ -154,8 +154,11 @@ def variants():
     reader = [dict(reader_latency_ns=0, word_ns=0.888, free_delay_ns=0),
               dict(reader_latency_ns=30, word_ns=3.552, free_delay_ns=25)]
     pool = [dict(num_pages=512, queue_depth=9), dict(num_pages=509, queue_depth=4)]
-    for latency, delay, read, pages in itertools.product(latencies, schedule, reader, pool):
-        yield dict(header_latency_ns=latency, schedule_delay_ns=delay, **read, **pages)
+    output = [dm.OUTPUT_BEATS, 0]
+    for latency, delay, read, pages, beats in itertools.product(latencies, schedule, reader,
+                                                                 pool, output):
+        yield dict(header_latency_ns=latency, schedule_delay_ns=delay, output_beats=beats,
+                   **read, **pages)
 
 
 def outcome(result):
@@ -394,12 +397,19 @@ def exhaust():
     stalls = [(1000, time + lag + 1500)]
     time = closing_packets(time + 10000)
 
-    # Descriptors: one-page packets, so the 128 descriptors run out first.
+    # Descriptors: one-page packets, so the 128 descriptors run out first. The
+    # first packet to fall due is 25 words long. The reader stops inside it
+    # with its output buffer full and frees nothing before the stall ends, so
+    # the outcome does not depend on the depth of that buffer.
     time += 6000
     start = time
+    number = 0
     while time < start + 5400:
         time += link_time_ns(48)
-        links.both(senders[rng.randrange(3)].next(rng.randint(16, 48)), time, time + lag)
+        stream = rng.randrange(3)
+        size = rng.randint(16, 48)
+        links.both(senders[stream].next(400 if number == 0 else size), time, time + lag)
+        number += 1
     stalls.append((start + 500, time + lag + 1500))
     time = closing_packets(time + 8000)
 

@@ -189,8 +189,8 @@ def sender(configs, stream, first_seq=100):
     return sc.Sender(configs[stream], stream, first_seq, 4, random.Random(stream))
 
 
-def run(configs, links, **options):
-    return sc.run_case(sc.Case(configs, links.wire(), **options))
+def run(configs, links, stalls=(), **options):
+    return sc.run_case(sc.Case(configs, links.wire(), stalls=list(stalls)), **options)
 
 
 def outcome_of(result, stream=0):
@@ -350,18 +350,46 @@ def test_page_exhaustion_under_stall():
     assert result.min_free_pages == 0
 
 
-def test_descriptor_exhaustion_under_stall():
+def descriptor_burst(size):
     configs = config()
     senders = [sender(configs, s) for s in range(3)]
     links = sc.Links()
     for number in range(150):
-        links.both(senders[number % 3].next(32), 40 * number, 40 * number + 1000)
+        links.both(senders[number % 3].next(size), 40 * number, 40 * number + 1000)
     for index, s in enumerate(senders):
-        links.both(s.next(32), 12000 + 100 * index, None)
+        links.both(s.next(size), 12000 + 100 * index, None)
+    return configs, links
+
+
+@pytest.mark.parametrize("size, buffered", [(32, 4), (16, 9)])
+def test_descriptor_exhaustion_under_stall(size, buffered):
+    configs, links = descriptor_burst(size)
     result = run(configs, links, stalls=[(300, 9000)])
     released = sum(not record.loss for record in result.records)
-    assert released == 128 + 3
+    # The reader fills its nine output beats during the stall and frees the
+    # packets it has read completely, so as many more copies are kept.
+    assert released == 128 + buffered + 3
     assert result.min_free_descs == 0
+
+    held = run(configs, links, stalls=[(300, 9000)], output_beats=0)
+    assert sum(not record.loss for record in held.records) == 128 + 3
+
+
+def test_chain_free_pace():
+    model = dm.PacketPathModel(config(), free_delay_ns=10)
+    model.release_pool(3, True)
+    model.release_pool(2, False)
+    frees = sorted((time, args) for time, kind, _, args in model.events if kind == dm.EV_FREE)
+    step = dm.FREE_PAGE_PS
+    assert frees == [(10000, (0, 1)), (10000, (1, 0)), (10000 + step, (1, 0)),
+                     (10000 + 2 * step, (1, 0)), (10000 + 3 * step, (1, 0)),
+                     (10000 + 4 * step, (1, 0))]
+
+
+def test_stability_check_covers_output_buffer():
+    configs, links = descriptor_burst(32)
+    with pytest.raises(AssertionError, match="output_beats': 0"):
+        sc.check_stable(sc.Case(configs, links.wire(), stalls=[(300, 9000)]))
 
 
 def test_early_release_when_pool_low():
