@@ -15,6 +15,21 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Scan ports in functional mode: half a period of the chain's clock, because
+# their paths are only exercised in capture.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [50, 50]
+output_pct = [50, 50]
+
+# Tester budgets in shift mode.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [1.0, 4.0]
+output_ns = [0.0, 4.0]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

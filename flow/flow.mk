@@ -1,0 +1,117 @@
+# SETTINGS
+FLOW_OUT      ?= build/flow
+PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
+NUM_THREADS   ?= 6
+DESIGN_TOP    := borneo_djr
+
+# RTL files come from design.json, else from the flow's own list
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json")).get("files") or []))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(shell cat flow/rtl_files.txt)
+endif
+
+# SYNTHESIS
+# ABC sees no wires, derates or flop delays, so it maps to about half the period.
+ABC_DELAY_PS     ?= 450
+SYNTH_VT         ?= R
+SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_ASAP7* ICG*_ASAP7*
+CLOCK_GATE_MIN   ?= 4
+
+# FLOORPLAN
+CORE_UTILIZATION ?= 54
+DIE_ASPECT       := 1.5
+CORE_MARGIN      := 2.16
+MACRO_HALO       := 2.0
+BANK_CHANNEL     := 18.0
+MIN_ROW_LENGTH   := 14.0
+MIN_ROUTING_LAYER := M2
+MAX_ROUTING_LAYER := M7
+
+# PLACEMENT
+PLACE_DENSITY    ?= 0.62
+SCAN_CHAINS      := 16
+
+export FLOW_OUT PLATFORM_DIR NUM_THREADS DESIGN_TOP RTL_FILES
+export ABC_DELAY_PS SYNTH_VT SYNTH_DONT_USE CLOCK_GATE_MIN
+export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO BANK_CHANNEL MIN_ROW_LENGTH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS
+
+FLOW_SDC   := constraints/func.sdc
+PLACED_ODB := $(FLOW_OUT)/detail_place.odb
+OPENROAD   := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
+
+.PHONY: synth floorplan pdn scan global_place chains detail_place place check-floorplan flow-image FORCE
+.DELETE_ON_ERROR:
+
+synth:        $(FLOW_OUT)/synth.v
+floorplan:    $(FLOW_OUT)/floorplan.odb
+pdn:          $(FLOW_OUT)/pdn.odb
+scan:         $(FLOW_OUT)/scan.odb
+global_place: $(FLOW_OUT)/global_place.odb
+chains:       $(FLOW_OUT)/chains.odb
+detail_place: $(FLOW_OUT)/detail_place.odb
+place:        detail_place
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs or settings changes. The stamp is
+# rewritten only on a change, so file dates alone never restart a stage.
+define stage_stamp
+$(FLOW_OUT)/$(1).stamp: $(2) FORCE
+	@mkdir -p $(FLOW_OUT)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Run a stage with its log and elapsed time
+define run_stage
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@echo "=== $(1)"
+	@start=$$(date +%s); \
+	if ! $(2) > $(FLOW_OUT)/logs/$(1).log 2>&1; then \
+	  tail -n 30 $(FLOW_OUT)/logs/$(1).log; echo "stage $(1) failed, log in $(FLOW_OUT)/logs/$(1).log"; exit 1; \
+	fi; \
+	elapsed=$$(( $$(date +%s) - start )); \
+	touch $(FLOW_OUT)/times.txt; sed -i '/^$(1) /d' $(FLOW_OUT)/times.txt; \
+	echo "$(1) $$elapsed s" >> $(FLOW_OUT)/times.txt; echo "=== $(1) done in $$elapsed s"
+endef
+
+$(eval $(call stage_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
+$(eval $(call stage_stamp,floorplan,$(FLOW_OUT)/synth.v flow/setup.tcl flow/floorplan.tcl,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(MIN_ROW_LENGTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,pdn,$(FLOW_OUT)/floorplan.odb flow/setup.tcl flow/pdn.tcl,))
+$(eval $(call stage_stamp,scan,$(FLOW_OUT)/pdn.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/scan.tcl,))
+$(eval $(call stage_stamp,global_place,$(FLOW_OUT)/scan.odb flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY)))
+$(eval $(call stage_stamp,chains,$(FLOW_OUT)/global_place.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/chains.tcl $(FLOW_SDC),$(SCAN_CHAINS)))
+$(eval $(call stage_stamp,detail_place,$(FLOW_OUT)/chains.odb flow/setup.tcl flow/detail_place.tcl $(FLOW_SDC),))
+
+# STAGES
+$(FLOW_OUT)/synth.v: $(FLOW_OUT)/synth.stamp
+	$(call run_stage,synth,env TMPDIR=/tmp yosys -c flow/synth.tcl)
+
+$(FLOW_OUT)/synchronizers.txt: $(FLOW_OUT)/synth.v
+
+$(FLOW_OUT)/floorplan.odb: $(FLOW_OUT)/floorplan.stamp
+	$(call run_stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
+
+$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/pdn.stamp
+	$(call run_stage,pdn,$(OPENROAD) flow/pdn.tcl)
+
+$(FLOW_OUT)/scan.odb: $(FLOW_OUT)/scan.stamp
+	$(call run_stage,scan,$(OPENROAD) flow/scan.tcl)
+
+$(FLOW_OUT)/global_place.odb: $(FLOW_OUT)/global_place.stamp
+	$(call run_stage,global_place,$(OPENROAD) flow/global_place.tcl)
+
+$(FLOW_OUT)/chains.odb: $(FLOW_OUT)/chains.stamp
+	$(call run_stage,chains,$(OPENROAD) flow/chains.tcl)
+
+$(FLOW_OUT)/detail_place.odb: $(FLOW_OUT)/detail_place.stamp
+	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
+
+# CHECKS AND PICTURE
+check-floorplan: $(PLACED_ODB)
+	PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_floorplan.tcl
+
+flow-image: $(FLOW_OUT)/detail_place.png
+
+$(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
+	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py
