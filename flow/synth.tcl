@@ -34,11 +34,6 @@ setattr -unset init
 hierarchy -check -top $top
 yosys proc
 
-# KEPT REGISTERS
-# Registers on a wire marked keep are replicas built to share a large fanout.
-# The keep goes on the flops too, because opt_merge would fold them into one.
-setattr -set keep 1 {w:* a:keep %i %ci1:+[Q] t:$*dff* %i}
-
 # SYNCHRONIZERS
 # Their flops stay out of the scan chains, so they are marked before flattening.
 setattr -set scan_exclude 1 {sync_2ff$*/t:$*dff*} {reset_sync$*/t:$*dff*}

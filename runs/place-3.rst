@@ -53,8 +53,12 @@ concealment 14, core counters 7.
 Fix for the next run
 --------------------
 
-Synthesis now puts the keep attribute on the flops behind a kept wire, so the
-replicas survive (run place-4). The writer-to-merge path and the page pool
+Marking the flops behind the kept wire with keep right after ``proc`` kept the
+replicas in a small Yosys test, but not in the flow: run place-4 still has
+four ``row_select_q`` flops and the same slack, so that change was taken out
+again. The replicas need a form that synthesis cannot merge (for example
+registers loaded from different but equal sources), or the select must be
+registered one stage earlier. The writer-to-merge path and the page pool
 select need RTL pipelining or replication. No setup repair runs in the
 placement stages yet, and no LVT or SLVT cell is used.
 

@@ -41,4 +41,20 @@ Runs
      - not routed
      - 10,845 at synthesis
 
+   * - place-4
+     - adcf5b5
+     - detailed placement
+     - -281.65
+     - -55.4
+     - +51.2 (ideal clocks)
+     - no global route
+     - not routed
+     - 10,845 at synthesis
+
+place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
+mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
+24 of 24, floorplan check), about 24 minutes in all. Its figures equal
+place-3's to the picosecond, so the flow repeats at a fixed thread count, and
+the keep change it carried had no effect.
+
 Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``.
