@@ -16,6 +16,7 @@
     "rtl/packet_buffer.sv",
     "rtl/packet_control.sv",
     "rtl/page_pool.sv",
+    "rtl/copy_reg.sv",
     "rtl/playout_scheduler.sv",
     "rtl/reorder_banks.sv",
     "rtl/reset_sync.sv",

@@ -11,7 +11,7 @@ come back from the decoder on ``s_coef`` and leave for the inverse DWT on
 their high bands zeroed.
 
 This note gives what is seen at the ports and registers. Sizes are given for
-``NUM_STREAMS`` = 4 where a number depends on it, with the general rule next to
+``NUM_STREAMS`` = 2, the built size, where a number depends on it, with the general rule next to
 it. Bit 0 is the least significant bit of every field, and byte k of a bus is
 ``[8k+7:8k]``.
 
@@ -610,7 +610,7 @@ Row store
 
 Every low-band beat that leaves the unit, received or rebuilt, is written back at
 its beat index in its stream's region for the next precinct row. Each stream owns
-floor(512 / ``NUM_STREAMS``) beats (128 beats, 512 coefficients, at four
+floor(512 / ``NUM_STREAMS``) beats (256 beats, 1,024 coefficients, at two
 streams). Beats beyond that are not stored.
 
 The low-band row of a stream (the low-band beats of one precinct) must be at
@@ -758,7 +758,7 @@ events of the whole core.
    :widths: 14 16 16 54
 
    * - i
-     - address (4 streams)
+     - address (2 streams)
      - name
      - counts
    * - 6 s
@@ -786,23 +786,23 @@ events of the whole core.
      - ahead
      - headers beyond the window
    * - 6 NS
-     - 0x560
+     - 0x530
      - inactive
      - headers of a stream not enabled in the core, or flushing
    * - 6 NS + 1
-     - 0x564
+     - 0x534
      - copy error
      - copies ended by MAC error, overflow or FIFO peer reset in the core
    * - 6 NS + 2
-     - 0x568
+     - 0x538
      - page exhausted
      - copies ended because no page was free
    * - 6 NS + 3
-     - 0x56C
+     - 0x53C
      - descriptor exhausted
      - copies ended because no descriptor was free
    * - 6 NS + 4
-     - 0x570
+     - 0x540
      - tag error
      - released packets whose descriptor tag did not match
 

@@ -16,8 +16,10 @@ This document gives the design behind them and derives its sizes and margins.
 
 The size parameter is ``NUM_STREAMS`` (planned 4, accepted 2 to 6). Per-stream
 state is kept in flip-flops, so it moves the cell count most. It is set after the
-first synthesis to come nearest 50,000 placed cells. Figures below are for four
-streams.
+first synthesis to come nearest 50,000 placed cells. The first synthesis gave
+68,919 cells at four streams, 62,968 at three and 55,930 at two, so we build
+two streams (``NUM_STREAMS`` = 2), and the block supports two streams. Figures
+below are for two streams where they depend on the count.
 
 Function
 --------
@@ -395,9 +397,9 @@ flush takes at most 64 visits.
 Release rate
 ~~~~~~~~~~~~
 
-One decision per visit of 3 cycles gives 375 M decisions/s in all. With four
-streams enabled, each stream is visited at least once every 12 cycles (10.7 ns),
-so even a stream that carries a whole link gets a decision every 10.7 ns.
+One decision per visit of 3 cycles gives 375 M decisions/s in all. With both
+streams enabled, each stream is visited at least once every 6 cycles (5.3 ns),
+so even a stream that carries a whole link gets a decision every 5.3 ns.
 
 .. list-table::
    :header-rows: 1
@@ -410,15 +412,15 @@ so even a stream that carries a whole link gets a decision every 10.7 ns.
    * - 16 (smallest kept)
      - 26.24
      - 38.1 M
-     - 2.5
+     - 4.9
    * - 179
      - 78.40
      - 12.8 M
-     - 7.4
+     - 14.7
    * - 1,460
      - 488.32
      - 2.0 M
-     - 45.8
+     - 91.6
 
 Both links carry the same packets, so the merged stream has the packet rate of
 one link. The reader sends 16 bytes per cycle (144 Gb/s), far above 25 Gb/s.
@@ -443,7 +445,10 @@ pool:
   though complete heads may leave before they are due
 * "one stream": all traffic in one stream, which also has to fit its 64 slots
 
-Delays are in 8 ns units and capped at 1,250 (10 us).
+Delays are in 8 ns units and capped at 1,250 (10 us). The table was computed
+with the allowance of four streams. At two streams the allowance is 6 cycles
+(5.3 ns) shorter, so each figure may grow by one unit at most, and the figures
+below stay safe bounds.
 
 .. list-table::
    :header-rows: 1
@@ -625,7 +630,7 @@ Row store
 
 The two ``sram_256x64`` macros hold the even and odd beats of each stream's
 low-band sequence, 2,048 coefficients in all. Each stream owns floor(512 /
-``NUM_STREAMS``) beats, 128 beats (512 coefficients) at four streams, and beats
+``NUM_STREAMS``) beats, 256 beats (1,024 coefficients) at two streams, and beats
 beyond that are not stored. The beat index counts low-band beats from sop, per
 stream. Every low-band beat that leaves the unit, received or rebuilt, is written
 back at its index. A one-entry write queue per macro holds a write while the
@@ -647,8 +652,9 @@ write and a write waits at most one cycle, and that rows of 2 or 3 beats read
 stale values. A decoder meets the spacing rule in practice, because high-band
 beats follow the low band of every precinct. Outside these rules a write can be
 dropped when a read meets a full queue, and that index keeps the older row's
-value. The latency never changes. The search did not finish for four streams,
-so that case rests on simulation.
+value. The latency never changes. The search covers the configured two
+streams. It did not finish for four streams, so a build with more than three
+streams would rest on simulation alone.
 
 Memories
 --------

@@ -9,10 +9,31 @@ set_flow_dont_use
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Placement buffers by load alone, so the failing paths are sized and
+# buffered by slack here, in RVT and LVT.
+estimate_parasitics -placement
+repair_timing -setup
+
 # LEGALIZATION
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# SUPPLY PINS
+# Buffers from placement and repair join the supply nets here.
+global_connect
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  utl::error FLW 30 "$unconnected supply pins are on no net"
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 

@@ -2,7 +2,7 @@
 module borneo_djr
   import djr_pkg::*;
 #(
-  parameter int NUM_STREAMS = 4
+  parameter int NUM_STREAMS = 2
 ) (
   // CORE CLOCK AND RESET
   input  logic         clk_core,

@@ -116,11 +116,12 @@ module buffer_reader
   logic                link_ok_q;
   logic                need_link;
   logic                word_accept;
-  logic                last_word;
+  logic                last_word_q;             // words_left_q is one
   logic                loss_write;
 
-  assign need_link     = (offset_q == 2'd3) & (words_left_q != WORDS_W'(1));
-  assign last_word     = (words_left_q == WORDS_W'(1));
+  // The last-word flag is kept beside the count, because the read request
+  // reaches every bank and has no time for a compare.
+  assign need_link     = (offset_q == 2'd3) & ~last_word_q;
   assign bank_rd_valid = (state_q == RD_WORDS) & credit_ok & (~need_link | link_ok_q | link_rd_done);
   assign bank_rd_addr  = {page_q, offset_q};
   assign word_accept   = bank_rd_valid & bank_rd_ready;
@@ -190,7 +191,7 @@ module buffer_reader
         end
         RD_WORDS: begin
           if (word_accept) begin
-            if (last_word) begin
+            if (last_word_q) begin
               state_q <= RD_FREE;
             end else if (offset_q == 2'd3) begin
               link_req_q <= (words_left_q > WORDS_W'(5));
@@ -229,6 +230,7 @@ module buffer_reader
       page_q       <= stored_page;
       offset_q     <= '0;
       words_left_q <= length_words;
+      last_word_q  <= (length_words == WORDS_W'(1));
       tail_keep_q  <= stored_length[3:0] - 4'd1;
       // Pages are returned only on a matching tag, because the stored chain
       // of a mismatching descriptor cannot be trusted.
@@ -237,6 +239,7 @@ module buffer_reader
     if (word_accept) begin
       offset_q     <= offset_q + 2'd1;
       words_left_q <= words_left_q - WORDS_W'(1);
+      last_word_q  <= (words_left_q == WORDS_W'(2));
       if (offset_q == 2'd3) begin
         page_q <= link_rd_next;
       end
@@ -264,8 +267,8 @@ module buffer_reader
 
   always_ff @(posedge clk) begin
     if (word_accept) begin
-      pipe_last_q[0]   <= last_word;
-      pipe_keep_q[0]   <= last_word ? tail_keep_q : 4'd15;
+      pipe_last_q[0]   <= last_word_q;
+      pipe_keep_q[0]   <= last_word_q ? tail_keep_q : 4'd15;
       pipe_stream_q[0] <= stream_q;
     end
     for (int s = 1; s < BANK_LAT; s++) begin

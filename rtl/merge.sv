@@ -185,18 +185,28 @@ module merge
   logic        take_kept;
   logic        take_cleared;
 
+  // Each path's slot is read from its own header register, and the take
+  // picks one afterwards, so the arbitration is not ahead of the 64-way select.
+  logic [1:0] slot_state_a;
+  logic [1:0] slot_state_b;
+
   always_comb begin
     logic [NUM_SLOTS-1:0][1:0] row;
 
-    take_state = '0;
+    slot_state_a = '0;
+    slot_state_b = '0;
     for (int k = 0; k < NS; k++) begin
       row = state_q[k];
       for (int j = 0; j < NUM_SLOTS; j++) begin
-        take_state = take_state | (row[j]
-                   & {2{(take_stream == STREAM_W'(k)) & (take_seq[SLOT_W-1:0] == SLOT_W'(j))}});
+        slot_state_a = slot_state_a | (row[j]
+                     & {2{(hdr_stream_a == STREAM_W'(k)) & (hdr_seq_a[SLOT_W-1:0] == SLOT_W'(j))}});
+        slot_state_b = slot_state_b | (row[j]
+                     & {2{(hdr_stream_b == STREAM_W'(k)) & (hdr_seq_b[SLOT_W-1:0] == SLOT_W'(j))}});
       end
     end
   end
+
+  assign take_state = take_b ? slot_state_b : slot_state_a;
 
   assign take_filled  = judge_first & (judge_stream_q == take_stream)
                       & (judge_seq_q[SLOT_W-1:0] == take_seq[SLOT_W-1:0]);

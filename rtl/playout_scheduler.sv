@@ -111,18 +111,23 @@ module playout_scheduler
 
   // The stream select of the slot rows drives about 1,300 loads, so it is
   // held in one copy per group of 8 slots to keep its buffer tree shallow.
-  // The keep attribute stops synthesis from merging the equal copies.
+  // Each copy is an instance of its own, because synthesis merges equal
+  // registers within a module.
   localparam int GROUP_SLOTS = 8;
   localparam int GROUPS      = NUM_SLOTS / GROUP_SLOTS;
 
-  (* keep *) logic [GROUPS-1:0][NS-1:0] row_select_q;
+  logic [GROUPS-1:0][NS-1:0] row_select;
+  logic                      select_load;
 
-  always_ff @(posedge clk) begin
-    if ((phase_q == VISIT_SELECT) && pick_found) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        row_select_q[g] <= pick_dec;
-      end
-    end
+  assign select_load = (phase_q == VISIT_SELECT) & pick_found;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_select
+    copy_reg #(.WIDTH(NS)) u_copy (
+      .clk  (clk),
+      .load (select_load),
+      .d    (pick_dec),
+      .q    (row_select[g])
+    );
   end
 
   for (genvar j = 0; j < NUM_SLOTS; j++) begin : g_row
@@ -131,7 +136,7 @@ module playout_scheduler
     logic [NS-1:0][DUE_W-1:0]  due_term;
     logic [NS-1:0][DESC_W-1:0] desc_term;
 
-    assign select = row_select_q[j / GROUP_SLOTS];
+    assign select = row_select[j / GROUP_SLOTS];
 
     for (genvar k = 0; k < NS; k++) begin : g_stream
       assign state_term[k] = slot_state[k][j] & {2{select[k]}};

@@ -50,6 +50,33 @@ Runs
      - no global route
      - not routed
      - 10,845 at synthesis
+   * - synth-ns2
+     - 0e5acad, ``NUM_STREAMS`` = 2
+     - synthesis
+     - not placed
+     - not placed
+     - not placed
+     - no global route
+     - not routed
+     - 8,580 at synthesis, 55,930 cells
+   * - place-5
+     - 0e5acad, ``NUM_STREAMS`` = 2
+     - detailed placement
+     - -112.5
+     - -7.4
+     - +51.2 (ideal clocks)
+     - no global route
+     - not routed
+     - 10,313 placed
+   * - place-6
+     - see place-6.rst
+     - detailed placement
+     - +2.4
+     - 0
+     - +51.3 (ideal clocks)
+     - no global route
+     - not routed
+     - 8,656 at synthesis, 56,803 cells
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -57,4 +84,6 @@ mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
 place-3's to the picosecond, so the flow repeats at a fixed thread count, and
 the keep change it carried had no effect.
 
-Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``.
+Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
+``synthesis-streams.rst`` (synth-ns2 to synth-ns4), ``place-6.rst`` (place-5 and
+place-6).
