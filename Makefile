@@ -9,6 +9,7 @@ SIGNOFF     := signoff run signoff/borneo_djr.toml
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include model/model.mk
 
 # CHECKS RUN ON EVERY LANDING
@@ -18,7 +19,7 @@ model-test:
 	python3 -m pytest -q tests/model
 
 bench:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 reset-x:
 	tests/reset_x/run.sh

@@ -8,6 +8,12 @@ concealment unit and of the packet path for the committed cases in
 ``model/gen_cases.py`` from fixed seeds, so a regeneration gives identical
 files.
 
+The cases are written for the stream count of the design. The model reads
+``NUM_STREAMS`` from the parameter of the top level (``rtl/borneo_djr.sv``),
+and the generator sizes every case to it. The figures below are for two
+streams. A change of ``NUM_STREAMS`` therefore needs a regeneration, and the
+unit tests fail until it has been done.
+
 Concealment model
 -----------------
 
@@ -18,25 +24,27 @@ each lane with the closed form that the hardware uses and the unit tests check
 it against the lane-by-lane definition for every combination of extreme values
 and edge flags.
 
-The vectors hold 1,924 beats of four streams (``NUM_STREAMS`` = 4), interleaved
-by precinct:
+The vectors hold 1,952 beats of two streams, interleaved by precinct:
 
-- stream 0 alternates low-band and high-band lines in each precinct
-- stream 1 opens every precinct with a high-band line, so the start of
-  precinct falls on a beat that does not count in the row store
-- stream 2 has 16 low-band beats and a two-beat high band line per precinct,
-  and sends its last five precincts back to back
-- stream 3 has 136 low-band beats per precinct, eight past its 128-beat region
+- stream 0 alternates 8-beat low-band lines with 2-beat high-band lines, 16
+  low-band beats per precinct, and sends its last five precincts back to back
+- the last stream (stream 1) opens every precinct with a high-band line, so the
+  start of precinct falls on a beat that does not count in the row store, and
+  has 264 low-band beats per precinct, eight past its 256-beat region
+
+With more than two streams, the streams between these two alternate longer
+lines (22 low-band beats per precinct).
 
 Every low-band row is at least 16 beats long, and every precinct ends with a
 high-band line, so the row store's spacing rule holds however the file is
-replayed. Of the 33 precincts, 16 are lost (1,132 beats). Most are drawn at
+replayed. Of the 16 precincts, 10 are lost (1,288 beats). Most are drawn at
 random, and we force the edge cases: a lost first precinct row (left only, zero
-at the start of each line), two lost rows in succession and a lost row below a
-received one. Every stream begins with a first precinct row, so no lost beat
-reads a row-store entry that was not written since reset. Coefficients are
--32768 or 32767 in a quarter of the lanes. Input data of lost beats is random
-and must be ignored.
+at the start of each line), two lost rows in succession, a lost row below a
+received one, and on the last stream a lost row whose last eight beats lie
+beyond the region, so they are rebuilt as in a first row. Every stream begins
+with a first precinct row, so no lost beat reads a row-store entry that was not
+written since reset. Coefficients are -32768 or 32767 in a quarter of the
+lanes. Input data of lost beats is random and must be ignored.
 
 The output does not depend on timing. The bench may drive the beats in any
 cycles and may replay the file back to back any number of times with the same
@@ -126,12 +134,13 @@ Replaying a packet case
 
 A case ``NAME`` has four files: ``packets_NAME_cfg.hex``, ``packets_NAME_a.hex``,
 ``packets_NAME_b.hex`` and ``packets_NAME_exp.hex``. Every file is read with
-``$readmemh``. Its first line is a comment saying that it is generated, the
-second a comment that lists its fields, and a last line of its own marks the
-end. The bench:
+``$readmemh``. Its first line is a comment saying that it is generated and the
+second a comment that lists its fields. In the link and expected files a last
+line of its own marks the end. The bench:
 
-#. releases the resets and writes the stream configuration from the cfg file
-   over APB, enable last
+#. releases the resets, reads the stream count from CAPS and fails unless the
+   cfg file has exactly that many stream lines before its four stall windows
+#. writes the stream configuration from the cfg file over APB, enable last
 #. takes that moment as time 0 of the case and drives ``ptp_time_ns`` with the
    nanoseconds since then
 #. drives every packet of a link file on consecutive ``rx_clk`` cycles
@@ -152,7 +161,7 @@ discards as the start of its first frame after reset.
    * - lines
      - bits
      - field
-   * - 0 to 3, stream s
+   * - 0 to ``NUM_STREAMS`` - 1, stream s
      - 63:56
      - enable (01 or 00)
    * -
@@ -164,7 +173,7 @@ discards as the start of its first frame after reset.
    * -
      - 31:0
      - SSRC
-   * - 4 to 7, stall window
+   * - ``NUM_STREAMS`` to ``NUM_STREAMS`` + 3, stall window
      - 63:32
      - start in ns
    * -
@@ -244,11 +253,11 @@ stream and the counts are those of the expected file.
      - lost
      - end (us)
    * - ``workload``
-     - both links at line rate, four streams, 200 to 1,460 bytes, B 250 to
+     - both links at line rate, every stream, 200 to 1,460 bytes, B 250 to
        350 ns behind A, 2% of copies lost on one link
-     - 49
+     - 48
      - 0
-     - 20.2
+     - 19.2
    * - ``idle``
      - every stream disabled, unknown SSRCs at line rate on both links, then
        packets of the disabled streams
@@ -261,43 +270,51 @@ stream and the counts are those of the expected file.
        duplicates on one link, unknown SSRCs
      - 145
      - 15
-     - 34.4
+     - 60.0
    * - ``copy_error``
      - MAC errors and oversize packets on one copy or both, first with copies
        that overlap (B 60 ns behind), then with B 2 us behind, and headers
        with a bad version, padding bit, payload type, marker, timestamp or
        SSRC, and packets shorter than 16 bytes
      - 44
-     - 18
+     - 17
      - 47.2
    * - ``skew``
      - B 8 us behind A against a 9 us delay, losses on A filled from B, an
        outage of A for 3 us and then A at line rate
      - 110
      - 0
-     - 71.7
+     - 71.8
    * - ``lock``
-     - random first sequence numbers, a sender restart that relocks on the
-       64th header outside the window, a wrap through 0 with losses, a slow
-       stream (one packet every 5 us against a 2 us delay), head+63 kept and
-       head+64 dropped as ahead and then declared lost
-     - 172
+     - stream 0 at a random first sequence number, a sender restart that
+       relocks on the 64th header outside the window 16 numbers before the
+       wrap, the wrap through 0 with losses, then head+63 kept and head+64
+       dropped as ahead and then declared lost. Stream 1 is slow (one packet
+       every 5 us against a 2 us delay).
+     - 132
      - 6
-     - 49.7
+     - 71.1
    * - ``exhaust``
-     - all pages used during a 16 us stall, then all descriptors during a
-       7.4 us stall (one-page packets after one of 400 bytes), then early
-       release of a stream with a 10 us delay at twice the line rate over both
-       links
-     - 186
-     - 30
-     - 74.9
+     - all pages used during a 16 us stall, then all descriptors during an
+       8.5 us stall (one-page packets after one of 400 bytes), then early
+       release of the last stream, which has a 10 us delay, at twice the line
+       rate over both links
+     - 180
+     - 63
+     - 74.4
    * - ``collide``
-     - both copies of every packet in the same nanosecond, 8 ns delay on three
-       streams, MAC errors on one or both copies
+     - both copies of every packet in the same nanosecond, 8 ns delay on every
+       stream but the last, MAC errors on one or both copies
      - 157
      - 3
-     - 42.9
+     - 46.4
+
+At two streams the windows alone hold 128 packets, as many as there are
+descriptors. In ``exhaust`` the descriptors therefore run out only because the
+records that the scheduler has released during the stall keep their
+descriptors until the reader has read them. A copy that finds no descriptor and
+one that is dropped as ahead are both lost later, so the outcome does not
+depend on the depth of the record queue.
 
 Regenerating
 ------------
@@ -306,7 +323,7 @@ The cases are rewritten with::
 
     python3 model/gen_cases.py
 
-which takes about 25 seconds and needs only the Python standard library. The
+which takes about 12 seconds and needs only the Python standard library. The
 unit tests of the model run with ``python3 -m pytest tests/model``. They check
 the arithmetic, the packet rules on small hand-made cases, that the committed
 files equal a fresh generation, that replaying the files through the readers

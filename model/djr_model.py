@@ -1,9 +1,22 @@
 import heapq
+import pathlib
+import re
 from collections import deque
 from dataclasses import dataclass, field
 
+TOP_RTL = pathlib.Path(__file__).resolve().parent.parent / "rtl" / "borneo_djr.sv"
+
+
+def design_streams(path=TOP_RTL):
+    """NUM_STREAMS as the top level sets it, so that the cases follow the design."""
+    match = re.search(r"parameter\s+int\s+NUM_STREAMS\s*=\s*(\d+)", pathlib.Path(path).read_text())
+    if match is None:
+        raise ValueError("%s: no NUM_STREAMS parameter" % path)
+    return int(match.group(1))
+
+
 # SIZES
-NUM_STREAMS = 4
+NUM_STREAMS = design_streams()
 NUM_SLOTS = 64
 SEQ_MOD = 1 << 16
 DUE_MOD = 1 << 12

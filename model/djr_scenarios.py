@@ -204,16 +204,22 @@ def random_size(rng, low=200, high=1460):
     return rng.randint(low, high)
 
 
-def loss_reorder():
+def cycle(values, num_streams):
+    """One value per stream, taken in turn from the list."""
+    return [values[stream % len(values)] for stream in range(num_streams)]
+
+
+def loss_reorder(num_streams=dm.NUM_STREAMS):
     rng = random.Random(1)
-    configs = stream_configs([2000, 3000, 1500, 4000])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 6, rng) for stream in range(4)]
+    configs = stream_configs(cycle([2000, 3000, 1500, 4000], num_streams))
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 6, rng)
+               for stream in range(num_streams)]
     links = Links()
     skew = 300
     for stream, sender in enumerate(senders):
         delay_ns = configs[stream].delay * 8
         time = 200 * stream
-        for _ in range(40):
+        for _ in range(160 // num_streams):
             time += rng.randint(550, 800)
             packet = sender.next(random_size(rng, 64, 600))
             time_a = time + rng.randint(0, 60)
@@ -244,10 +250,11 @@ def loss_reorder():
     return Case(configs, links.wire())
 
 
-def copy_error():
+def copy_error(num_streams=dm.NUM_STREAMS):
     rng = random.Random(2)
-    configs = stream_configs([3000, 3000, 3000, 3000])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 5, rng) for stream in range(4)]
+    configs = stream_configs([3000] * num_streams)
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 5, rng)
+               for stream in range(num_streams)]
     links = Links()
 
     # Copies overlap on the two links (skew below one packet time), then B lags
@@ -267,7 +274,7 @@ def copy_error():
             order = list(range(len(faults)))
             rng.shuffle(order)
             for fault_index in order:
-                stream = rng.randrange(4)
+                stream = rng.randrange(num_streams)
                 fault = dict(faults[fault_index])
                 if fault.get("fault_a") == "timestamp" and senders[stream].index % 5 == 0:
                     fault.pop("fault_a")
@@ -286,10 +293,11 @@ def copy_error():
     return Case(configs, links.wire())
 
 
-def skew():
+def skew(num_streams=dm.NUM_STREAMS):
     rng = random.Random(3)
-    configs = stream_configs([9000, 9000, 9000, 9000])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 8, rng) for stream in range(4)]
+    configs = stream_configs([9000] * num_streams)
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 8, rng)
+               for stream in range(num_streams)]
     links = Links()
     lag = 8000
     time = 0
@@ -298,7 +306,7 @@ def skew():
         burst = 17000 <= time < 20000
         size = 1460 if burst else rng.randint(200, 900)
         time += link_time_ns(size) if burst else rng.randint(450, 650)
-        stream = number % 4
+        stream = number % num_streams
         packet = senders[stream].next(size)
         time_a = time
         time_b = time + lag + rng.randint(0, 100)
@@ -310,53 +318,37 @@ def skew():
     return Case(configs, links.wire())
 
 
-def lock():
+def lock(num_streams=dm.NUM_STREAMS):
     rng = random.Random(4)
-    configs = stream_configs([4000, 3000, 2000, 5000])
+    configs = stream_configs(cycle([5000, 2000], num_streams))
     links = Links()
 
     # Stream 0: random first number, then a sender restart after a pause that
-    # drains the window, relocking on the 64th header outside it.
+    # drains the window. The 64th header outside the window relocks the stream
+    # 16 numbers before the wrap, which it then runs through with losses on
+    # both sides of 0.
     sender = new_sender(configs, 0, rng.getrandbits(16), 8, rng)
     time = 0
     for _ in range(20):
         time += 420
         links.both(sender.next(random_size(rng, 100, 400)), time, time + 150)
-    time += 9000
-    sender.restart(rng.getrandbits(16), rng)
+    time += 7000
+    sender.restart(dm.SEQ_MOD - 48, rng)
     for _ in range(60):
         time += 420
-        links.both(sender.next(random_size(rng, 100, 400)), time, time + 150)
-
-    # Stream 1: sequence numbers wrap through zero, with losses on both sides of it.
-    sender = new_sender(configs, 1, 65520, 8, rng)
-    time = 300
-    for number in range(40):
-        time += 1000
-        packet = sender.next(random_size(rng, 64, 500))
-        time_a, time_b = time, time + 200
+        packet = sender.next(random_size(rng, 64, 400))
+        time_a, time_b = time, time + 150
         if packet.seq in (65534, 1):
             time_a = time_b = None
         elif packet.seq in (65535, 0):
             time_a = None
         links.both(packet, time_a, time_b)
 
-    # Stream 2: a slow stream, one packet every 5 us against a 2 us delay. A
-    # gap is declared lost only once the packet after it is due.
-    sender = new_sender(configs, 2, rng.getrandbits(16), 4, rng)
-    time = 500
-    for number in range(9):
-        time += 5000
-        packet = sender.next(random_size(rng, 64, 400))
-        if number in (3, 5, 6):
-            continue
-        links.both(packet, time, time + 400)
-
-    # Stream 3: window edges. Head+63 is kept, head+64 is ahead and dropped,
-    # and after the window has drained head+64 is declared lost.
-    sender = new_sender(configs, 3, rng.getrandbits(16), 16, rng)
+    # Stream 0 again once the window has drained: window edges. Head+63 is
+    # kept, head+64 is ahead and dropped, and after the window has drained
+    # head+64 is declared lost. Its copies that come after that are late.
     packets = [sender.next(64) for _ in range(80)]
-    time = 800
+    time += 7000
     for index in [0, 63, 64] + list(range(1, 63)):
         time += 60
         links.both(packets[index], time, time + 30)
@@ -366,20 +358,33 @@ def lock():
         links.both(packets[index], time, time + 30)
     time += 1000
     links.both(packets[64], time, time + 30)
+
+    # Stream 1: a slow stream, one packet every 5 us against a 2 us delay. A
+    # gap is declared lost only once the packet after it is due.
+    sender = new_sender(configs, 1, rng.getrandbits(16), 4, rng)
+    time = 500
+    for number in range(9):
+        time += 5000
+        packet = sender.next(random_size(rng, 64, 400))
+        if number in (3, 5, 6):
+            continue
+        links.both(packet, time, time + 400)
     return Case(configs, links.wire())
 
 
-def exhaust():
+def exhaust(num_streams=dm.NUM_STREAMS):
     rng = random.Random(5)
-    configs = stream_configs([2000, 2000, 2000, 10000])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 10, rng) for stream in range(4)]
+    configs = stream_configs([2000] * (num_streams - 1) + [10000])
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 10, rng)
+               for stream in range(num_streams)]
+    short_delay = range(num_streams - 1)
     links = Links()
     lag = 1000
 
     def closing_packets(time):
         # Two packets per stream after the drain, so that the copies that ran
         # out of room are declared lost.
-        for stream in range(3):
+        for stream in range(num_streams):
             for _ in range(2):
                 time += 400
                 links.both(senders[stream].next(200), time, time + lag)
@@ -393,46 +398,51 @@ def exhaust():
     for number in range(30):
         time += link_time_ns(1460)
         time_b = time + lag if number >= 18 or number % 4 == 0 else None
-        links.both(senders[rng.randrange(3)].next(1460), time, time_b)
+        links.both(senders[rng.choice(short_delay)].next(1460), time, time_b)
     stalls = [(1000, time + lag + 1500)]
     time = closing_packets(time + 10000)
 
-    # Descriptors: one-page packets, so the 128 descriptors run out first. The
-    # first packet to fall due is 25 words long. The reader stops inside it
-    # with its output buffer full and frees nothing before the stall ends, so
-    # the outcome does not depend on the depth of that buffer.
+    # Descriptors: one-page packets of every stream, so the 128 descriptors
+    # run out first. At two streams the windows alone hold 128 packets, and
+    # the descriptors run out only because released records wait for the
+    # stalled reader. The first packet to fall due is 25 words long. The
+    # reader stops inside it with its output buffer full and frees nothing
+    # before the stall ends, so the outcome does not depend on the depth of
+    # that buffer.
     time += 6000
     start = time
     number = 0
-    while time < start + 5400:
+    while time < start + 6500:
         time += link_time_ns(48)
-        stream = rng.randrange(3)
+        stream = number % num_streams
         size = rng.randint(16, 48)
         links.both(senders[stream].next(400 if number == 0 else size), time, time + lag)
         number += 1
     stalls.append((start + 500, time + lag + 1500))
     time = closing_packets(time + 8000)
 
-    # Early release: stream 3 against a 10 us delay at twice the line rate,
-    # every packet on one link only. The free pages fall below 48 long before
-    # anything is due.
+    # Early release: the last stream against a 10 us delay at twice the line
+    # rate, every packet on one link only. The free pages fall below 48 long
+    # before anything is due.
     time += 6000
+    last = senders[num_streams - 1]
     for number in range(12):
         time += link_time_ns(1460)
-        links.both(senders[3].next(1460), time, None)
-        links.both(senders[3].next(1460), None, time + 100)
+        links.both(last.next(1460), time, None)
+        links.both(last.next(1460), None, time + 100)
     return Case(configs, links.wire(), stalls=stalls)
 
 
-def collide():
+def collide(num_streams=dm.NUM_STREAMS):
     rng = random.Random(6)
-    configs = stream_configs([8, 8, 400, 8])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 6, rng) for stream in range(4)]
+    configs = stream_configs([8] * (num_streams - 1) + [400])
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 6, rng)
+               for stream in range(num_streams)]
     links = Links()
     time = 0
     for _ in range(160):
         time += rng.randint(60, 500)
-        stream = rng.choice([0, 0, 1, 2, 3])
+        stream = rng.choice([0] + list(range(num_streams)))
         packet = senders[stream].next(rng.choice([16, 32, rng.randint(17, 300)]))
         pick = rng.random()
         if pick < 0.1:
@@ -446,15 +456,16 @@ def collide():
     return Case(configs, links.wire())
 
 
-def workload():
+def workload(num_streams=dm.NUM_STREAMS):
     rng = random.Random(7)
-    configs = stream_configs([2500, 3000, 3500, 4000])
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 12, rng) for stream in range(4)]
+    configs = stream_configs(cycle([2500, 3000, 3500, 4000], num_streams))
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 12, rng)
+               for stream in range(num_streams)]
     links = Links()
     time = 0
     while time < 14000:
         size = random_size(rng)
-        stream = rng.randrange(4)
+        stream = rng.randrange(num_streams)
         packet = senders[stream].next(size)
         time_a = time
         time_b = time + rng.randint(250, 350)
@@ -467,9 +478,9 @@ def workload():
     return Case(configs, links.wire())
 
 
-def idle():
+def idle(num_streams=dm.NUM_STREAMS):
     rng = random.Random(8)
-    configs = stream_configs([2000, 2000, 2000, 2000], enable=False)
+    configs = stream_configs([2000] * num_streams, enable=False)
     links = Links()
     for path in (0, 1):
         time = 0
@@ -477,9 +488,11 @@ def idle():
             size = random_size(rng, 64)
             links.foreign(path, time, size, rng)
             time += link_time_ns(size)
-    senders = [new_sender(configs, stream, rng.getrandbits(16), 4, rng) for stream in range(4)]
+    senders = [new_sender(configs, stream, rng.getrandbits(16), 4, rng)
+               for stream in range(num_streams)]
     for number in range(8):
-        links.both(senders[number % 4].next(400), 3200 + 600 * number, 3300 + 600 * number)
+        links.both(senders[number % num_streams].next(400), 3200 + 600 * number,
+                   3300 + 600 * number)
     return Case(configs, links.wire())
 
 

@@ -22,19 +22,28 @@ KIND_END = 0xFF
 
 # CONCEALMENT VECTORS
 
-# Band lines of one precinct per stream: (low band, beats). Stream 1 opens its
-# precincts with a high band line, stream 2 has the shortest low-band row and
-# stream 3 a row longer than its 128-beat region. Every precinct ends with a
-# high band line, so each low-band row starts after a beat with no low band, as
-# the row store's spacing rule requires.
-PRECINCT_LAYOUT = {
-    0: [(1, 10), (0, 10), (1, 6), (0, 6), (1, 6), (0, 6), (0, 12)],
-    1: [(0, 8), (1, 16), (0, 16), (1, 4), (0, 4)],
-    2: [(1, 16), (0, 2)],
-    3: [(1, 40), (1, 48), (1, 48), (0, 8)],
-}
-ROWS_PER_FRAME = {0: 4, 1: 3, 2: 5, 3: 3}
-FRAMES = {0: 2, 1: 3, 2: 2, 3: 2}
+# Band lines of one precinct per stream: (low band, beats). Stream 0 alternates
+# short low-band and high-band lines, the last stream opens its precincts with
+# a high band line and has a low-band row 8 beats longer than its region of the
+# row store, and any streams between them alternate longer lines. Every
+# precinct ends with a high band line, so each low-band row starts after a
+# beat with no low band, as the row store's spacing rule requires.
+def precinct_layout(stream, num_streams):
+    region = dm.ROW_STORE_BEATS // num_streams
+    if stream == 0:
+        return [(1, 8), (0, 2), (1, 8), (0, 2)]
+    if stream == num_streams - 1:
+        return [(0, 8), (1, 40), (0, 16), (1, region - 32), (0, 4)]
+    return [(1, 10), (0, 10), (1, 6), (0, 6), (1, 6), (0, 6), (0, 12)]
+
+
+ROWS_PER_FRAME = (5, 3, 4)
+FRAMES = (2, 2, 3)
+
+
+def stream_rows(stream, num_streams):
+    role = 0 if stream == 0 else 1 if stream == num_streams - 1 else 2
+    return ROWS_PER_FRAME[role], FRAMES[role]
 
 
 def coefficient(rng):
@@ -48,9 +57,9 @@ def coefficient(rng):
     return rng.randint(-32768, 32767)
 
 
-def precinct_beats(rng, stream, frow, lost):
+def precinct_beats(rng, stream, frow, lost, num_streams):
     beats = []
-    for line_number, (low, length) in enumerate(PRECINCT_LAYOUT[stream]):
+    for line_number, (low, length) in enumerate(precinct_layout(stream, num_streams)):
         for position in range(length):
             tuser = stream << dm.CU_STR_LSB
             tuser |= lost << dm.CU_LOST
@@ -63,51 +72,52 @@ def precinct_beats(rng, stream, frow, lost):
     return beats
 
 
-def conceal_precincts(rng):
+def conceal_precincts(rng, num_streams):
     """Per stream, the list of (frow, lost) precincts in order."""
     plan = {}
-    for stream in PRECINCT_LAYOUT:
+    for stream in range(num_streams):
+        rows, frames = stream_rows(stream, num_streams)
         precincts = []
-        for frame in range(FRAMES[stream]):
-            for row in range(ROWS_PER_FRAME[stream]):
+        for frame in range(frames):
+            for row in range(rows):
                 precincts.append((int(row == 0), int(rng.random() < 0.4)))
         plan[stream] = precincts
 
     # Cover every edge case on purpose: a lost first row (left only, lane 0 of
-    # each line is zero), two lost rows in a row (concealed from concealed) and
-    # a lost row below a received one.
+    # each line is zero), two lost rows in a row (concealed from concealed), a
+    # lost row below a received one, and on the last stream a lost row below a
+    # received one whose last 8 beats lie beyond the region. The last stream
+    # also receives a row below two lost ones, so that its received rows are
+    # not all first rows.
+    last = num_streams - 1
     plan[0][0] = (1, 0)
     plan[0][1] = (0, 1)
     plan[0][2] = (0, 1)
-    plan[0][4] = (1, 1)
-    plan[1][0] = (1, 1)
-    plan[1][1] = (0, 1)
-    plan[2][1] = (0, 1)
-    plan[2][2] = (0, 0)
-    plan[2][3] = (0, 1)
-    plan[3][0] = (1, 0)
-    plan[3][1] = (0, 1)
-    plan[3][3] = (1, 1)
-    plan[3][4] = (0, 1)
+    plan[0][5] = (1, 1)
+    plan[last][0] = (1, 1)
+    plan[last][1] = (0, 1)
+    plan[last][2] = (0, 0)
+    plan[last][3] = (1, 0)
+    plan[last][4] = (0, 1)
     return plan
 
 
-def conceal_vectors():
+def conceal_vectors(num_streams=dm.NUM_STREAMS):
     rng = random.Random(2022_7)
-    plan = conceal_precincts(rng)
+    plan = conceal_precincts(rng, num_streams)
     pending = {stream: list(precincts) for stream, precincts in plan.items()}
     beats = []
 
-    # Streams interleaved by precinct in random order. Stream 2 sends its last
+    # Streams interleaved by precinct in random order. Stream 0 sends its last
     # five precincts back to back, so the row store sees 16-beat rows in a row.
     while any(pending.values()):
         stream = rng.choice([s for s in sorted(pending) if pending[s]])
-        count = len(pending[stream]) if stream == 2 and len(pending[stream]) <= 5 else 1
+        count = len(pending[stream]) if stream == 0 and len(pending[stream]) <= 5 else 1
         for _ in range(count):
             frow, lost = pending[stream].pop(0)
-            beats.extend(precinct_beats(rng, stream, frow, lost))
+            beats.extend(precinct_beats(rng, stream, frow, lost, num_streams))
 
-    model = dm.ConcealModel(dm.NUM_STREAMS)
+    model = dm.ConcealModel(num_streams)
     expected = [model.step(tuser, tdata) for tuser, tdata in beats]
     return beats, expected
 

@@ -260,7 +260,6 @@ module rx_parser
   logic [STREAM_W-1:0] packet_stream_q;
   logic                is_header;
   logic                is_body;
-  logic                header_mac;
   logic                header_short;
   logic                header_checked;
   logic                header_bad;
@@ -272,9 +271,8 @@ module rx_parser
 
   assign is_header      = dec_valid_q & dec_sop_q & ~dec_abort_q;
   assign is_body        = dec_valid_q & ~dec_sop_q & forward_q;
-  assign header_mac     = dec_eop_q & dec_mac_q;
   assign header_short   = dec_eop_q & (dec_bytes_q != 4'd15);
-  assign header_checked = is_header & ~header_mac & ~header_short;
+  assign header_checked = is_header & ~header_short;
   assign header_bad     = ~dec_header_ok_q | ~hit_pt_ok | hit_ts_bad;
   assign header_blocked = fifo_wr_full | pending_q;
   assign header_write   = header_checked & any_hit & ~header_bad & ~header_blocked;
@@ -356,10 +354,10 @@ module rx_parser
     end else begin
       events[0] <= header_write;
       events[1] <= header_checked & ~any_hit;
-      events[2] <= (is_header & ~header_mac & header_short) | (header_checked & any_hit & header_bad);
+      events[2] <= (is_header & header_short) | (header_checked & any_hit & header_bad);
       events[3] <= body_write & dec_over_q;
       events[4] <= body_overflow | (header_checked & any_hit & ~header_bad & header_blocked);
-      events[5] <= (is_header & header_mac) | (body_write & dec_mac_q);
+      events[5] <= (header_write | body_write) & dec_mac_q;
     end
   end
 

@@ -106,3 +106,19 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
+
+# COVERAGE EXCLUSIONS
+[[coverage.exclude]]
+module = "buffer_reader"
+text = ["if (!tag_match) begin", "if (kind_q == REL_RELEASE) begin", "if (loss_write && loss_then_free_q) begin", "free_count_q <= tag_match ? length_pages : '0;"]
+reason = "the tag check guards against a corrupted buffer; every descriptor is written by the copy that completes the slot holding its index, with that copy's stream and sequence number, so no input sequence gives a mismatch"
+
+[[coverage.exclude]]
+module = "buffer_reader"
+text = ["default: begin"]
+reason = "the read state register is reset to idle and is only ever loaded with one of its six named states, so the default arm of its case is never taken"
+
+[[coverage.exclude]]
+module = "buffer_writer"
+text = ["default: begin"]
+reason = "each write context state register is reset to idle and is only ever loaded with one of its seven named states, so the default arm of its case is never taken"

@@ -9,6 +9,7 @@ module borneo_djr_tb;
   localparam int  CASE_LINES    = 32768;
   localparam int  CASE_RECORDS  = 4096;
   localparam int  COEF_LINES    = 8192;
+  localparam int  CASE_WINDOWS  = 4;        // stall windows in a case's cfg file
   localparam real RX_HALF_NS    = 1.28;
   localparam real RX_SLOW_NS    = 2.561;      // longest rx_clk_b period
   localparam real PCLK_HALF_NS  = 5.0;
@@ -393,6 +394,18 @@ module borneo_djr_tb;
     return key;
   endfunction
 
+  // A packet at a sequence number of its own choice, outside the sender's
+  // run of numbers
+  function automatic int stray_packet(int s, int seq, int len);
+    int saved = next_seq[s];
+    int key;
+    next_seq[s] = seq & 16'hFFFF;
+    key = new_packet(s, len);
+    next_seq[s] = saved;
+    rec[key].optional = 1'b1;
+    return key;
+  endfunction
+
   // A packet sent again after its earlier copies were dropped on purpose
   function automatic void refresh_record(int key);
     rec[key].good     = 2'b00;
@@ -574,14 +587,14 @@ module borneo_djr_tb;
   localparam logic [71:0]  NO_COEF   = {8'hA5, 64'h0123_4567_89AB_CDEF};
   logic [111:0] case_a   [CASE_LINES];
   logic [111:0] case_b   [CASE_LINES];
-  logic [63:0]  case_cfg [2 * MAX_NS];
+  logic [63:0]  case_cfg [MAX_NS + CASE_WINDOWS + 1];
   logic [127:0] case_exp [CASE_RECORDS];
   bit           case_active = 1'b0;
   real          case_t0;
   string        case_name_now = "";
   int           case_stalls = 0;
-  real          case_stall_start [4];
-  real          case_stall_end   [4];
+  real          case_stall_start [CASE_WINDOWS];
+  real          case_stall_end   [CASE_WINDOWS];
 
   typedef struct {
     int          seq;
@@ -2038,7 +2051,7 @@ module borneo_djr_tb;
       case_b[i] = NO_BEAT;
     end
     for (int i = 0; i < CASE_RECORDS; i++) case_exp[i] = NO_RECORD;
-    for (int i = 0; i < 2 * MAX_NS; i++) case_cfg[i] = NO_CONFIG;
+    for (int i = 0; i < MAX_NS + CASE_WINDOWS + 1; i++) case_cfg[i] = NO_CONFIG;
     $readmemh({prefix, "_cfg.hex"}, case_cfg);
     $readmemh({prefix, "_a.hex"}, case_a);
     $readmemh({prefix, "_b.hex"}, case_b);
@@ -2063,18 +2076,18 @@ module borneo_djr_tb;
       case_expect[int'(word[31:24])].push_back(e);
       records++;
     end
-    for (int s = 0; s < 4; s++) begin
-      if (case_cfg[s] == NO_CONFIG) fail($sformatf("case %s: %s_cfg.hex lacks stream %0d", name, prefix, s));
+    // One line per stream of the design, then the stall windows
+    if (case_cfg[num_streams + CASE_WINDOWS - 1] == NO_CONFIG || case_cfg[num_streams + CASE_WINDOWS] != NO_CONFIG) begin
+      fail($sformatf("case %s: %s_cfg.hex is not written for %0d streams", name, prefix, num_streams));
     end
-    if (num_streams < 4) fail($sformatf("case %s needs 4 streams, the design has %0d", name, num_streams));
 
     // Stream settings, enables last
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < num_streams; s++) begin
       ssrc_of[s] = case_cfg[s][31:0];
       pt_of[s]   = case_cfg[s][54:48];
       configure_stream(s, int'(case_cfg[s][47:32]), 1'b0);
     end
-    for (int s = 0; s < 4; s++) begin
+    for (int s = 0; s < num_streams; s++) begin
       if (case_cfg[s][56]) enable_stream(s);
     end
 
@@ -2084,8 +2097,8 @@ module borneo_djr_tb;
     case_t0       = t0;
     case_name_now = name;
     case_stalls   = 0;
-    for (int i = 0; i < 4; i++) begin
-      logic [63:0] window = case_cfg[4 + i];
+    for (int i = 0; i < CASE_WINDOWS; i++) begin
+      logic [63:0] window = case_cfg[num_streams + i];
       if (window != NO_CONFIG && window[31:0] != 0) begin
         case_stall_start[case_stalls] = t0 + real'(window[63:32]);
         case_stall_end[case_stalls]   = t0 + real'(window[31:0]);
@@ -2355,6 +2368,22 @@ module borneo_djr_tb;
       counter_value(R_RXB, RX_OVERFLOW, value);
       if (value == overflow_b) fail("no MAC B overflow counted for a packet cut by a full FIFO");
     end
+
+    // Packets of one word, the header word, whose copy on one path ends with
+    // a MAC error. That copy is forwarded and then ends in error, so it counts
+    // as forwarded and as a MAC error, and the other path's copy is kept.
+    rx_counter_baseline();
+    rx_exact[0] = 1'b1;
+    rx_exact[1] = 1'b1;
+    at = $realtime + 100.0;
+    for (int i = 0; i < 4; i++) begin
+      key = new_packet(i % num_streams, 16);
+      send_both(key, at, at + 300.0, F_NONE, F_NONE, i[0] == 1'b0, i[0] == 1'b1);
+      at = at + 700.0;
+    end
+    drain(20000.0);
+    check_rx_counters(0);
+    check_rx_counters(1);
     capacity_after = 1'b1;
   endtask
 
@@ -2389,61 +2418,72 @@ module borneo_djr_tb;
 
   task automatic run_lock();
     real at;
-    int  s0 = 0;
-    int  s1 = 1 % num_streams;
-    int  s2 = 2 % num_streams;
-    int  s3 = 3 % num_streams;
     int  edge_keys [$];
     int  restart_seq;
     logic [31:0] late_before;
     logic [31:0] ahead_before;
     logic [31:0] value;
-    start_sender(s0, rnd_range(0, 65535), 8);
-    start_sender(s1, 65536 - 20, 8);
-    start_sender(s2, rnd_range(0, 65535), 4);
-    start_sender(s3, rnd_range(0, 65535), 16);
+    start_sender(0, rnd_range(0, 65535), 8);
+    start_sender(1, 65536 - 20, 8);
     for (int s = 0; s < num_streams; s++) configure_stream(s, 250, 1'b1);
     for (int s = 0; s < num_streams; s++) wait_stream_state(s, 1'b1);
     tready_pm = 1000;
     late_slack_ns = 1500.0;
 
-    // Stream 0 at a random first number, stream 1 through the wrap, stream 2
-    // slow with a gap on both paths.
+    // Stream 0 at a random first number, stream 1 through the wrap with
+    // losses on both sides of it
     at = $realtime + 100.0;
     for (int i = 0; i < 40; i++) begin
-      int key = new_packet(s1, rnd_range(100, 300));
+      int key = new_packet(1, rnd_range(100, 300));
       if (i == 18 || i == 21) send_both(key, -1.0, -1.0, F_NONE, F_NONE, 1'b0, 1'b0);
       else if (i == 19) send_both(key, -1.0, at + 150.0, F_NONE, F_NONE, 1'b0, 1'b0);
       else send_both(key, at, at + 150.0, F_NONE, F_NONE, 1'b0, 1'b0);
-      key = new_packet(s0, rnd_range(100, 300));
+      key = new_packet(0, rnd_range(100, 300));
       send_both(key, at + 80.0, at + 200.0, F_NONE, F_NONE, 1'b0, 1'b0);
-      if (i % 8 == 0) begin
-        key = new_packet(s2, rnd_range(100, 300));
-        if (i != 16) send_both(key, at + 40.0, at + 90.0, F_NONE, F_NONE, 1'b0, 1'b0);
-      end
       at = at + 250.0;
     end
+    drain(20000.0);
+    if (last_seq[1] != 19) fail($sformatf("stream 1 ended the wrap at seq %0d, expected 19", last_seq[1]));
 
-    // Stream 3: window edges. Head+63 is kept, head+64 is ahead, head-1 is
+    // Stream 0 enabled again, so that it starts unlocked at a new random
+    // number: window edges. Head+63 is kept, head+64 is ahead, head-1 is
     // late. The gap from head+1 to head+62 is declared lost once head+63 is
-    // due, then head+64 comes again and is kept.
-    for (int i = 0; i < 66; i++) edge_keys.push_back(new_packet(s3, 64));
+    // due, then head+64 comes again and is kept. Meanwhile stream 1 is slow,
+    // one packet every 2 us against a 2 us delay, with a gap on both paths.
+    disable_stream(0);
+    wait_stream_state(0, 1'b0);
+    // Bit 10 of the head stays 0 through this part, for the late and ahead
+    // split below.
+    start_sender(0, (rnd_range(0, 31) << 11) | rnd_range(0, 900), 16);
+    enable_stream(0);
+    wait_stream_state(0, 1'b1);
+    lenient_until[0] = 0.0;
+    have_last[0]     = 1'b0;
+    jump_ok[0]       = 1'b0;
+    for (int i = 0; i < 66; i++) edge_keys.push_back(new_packet(0, 64));
+    counter_value(R_CORE, ST_LATE, late_before);
+    counter_value(R_CORE, ST_AHEAD, ahead_before);
+    at = $realtime + 50.0;
     send_both(edge_keys[1], at, at + 20.0, F_NONE, F_NONE, 1'b0, 1'b0);
     send_both(edge_keys[64], at + 100.0, at + 120.0, F_NONE, F_NONE, 1'b0, 1'b0);
     send_both(edge_keys[65], at + 200.0, at + 220.0, F_NONE, F_NONE, 1'b0, 1'b0);
     send_both(edge_keys[0], at + 300.0, at + 320.0, F_NONE, F_NONE, 1'b0, 1'b0);
     rec[edge_keys[0]].optional  = 1'b1;
     rec[edge_keys[65]].optional = 1'b1;
-    counter_value(R_CORE, 6 * s3 + ST_LATE, late_before);
-    counter_value(R_CORE, 6 * s3 + ST_AHEAD, ahead_before);
-    wait_links_idle();
-    #100;
-    counter_value(R_CORE, 6 * s3 + ST_LATE, value);
-    if (value - late_before != 2) fail($sformatf("stream %0d: %0d late headers counted for head-1 on both paths, expected 2", s3, value - late_before));
-    counter_value(R_CORE, 6 * s3 + ST_AHEAD, value);
-    if (value - ahead_before != 2) fail($sformatf("stream %0d: %0d ahead headers counted for head+64 on both paths, expected 2", s3, value - ahead_before));
+    for (int i = 0; i < 5; i++) begin
+      int key = new_packet(1, rnd_range(100, 300));
+      if (i != 2) send_both(key, at + 40.0 + 2000.0 * i, at + 90.0 + 2000.0 * i, F_NONE, F_NONE, 1'b0, 1'b0);
+    end
+    #(at + 600.0 - $realtime);
+    counter_value(R_CORE, ST_LATE, value);
+    if (value - late_before != 2) fail($sformatf("stream 0: %0d late headers counted for head-1 on both paths, expected 2", value - late_before));
+    counter_value(R_CORE, ST_AHEAD, value);
+    if (value - ahead_before != 2) fail($sformatf("stream 0: %0d ahead headers counted for head+64 on both paths, expected 2", value - ahead_before));
     drain(20000.0);
-    if (rec[edge_keys[65]].outcome != 0) fail($sformatf("stream %0d: head+64 was kept although it was ahead", s3));
+    if (rec[edge_keys[65]].outcome != 0) fail("stream 0: head+64 was kept although it was ahead");
+    for (int i = 2; i < 64; i++) begin
+      if (rec[edge_keys[i]].outcome != 2) fail($sformatf("stream 0: head+%0d was not declared lost", i - 1));
+    end
     refresh_record(edge_keys[65]);
     at = $realtime + 50.0;
     send_both(edge_keys[65], at, at + 20.0, F_NONE, F_NONE, 1'b0, 1'b0);
@@ -2453,25 +2493,68 @@ module borneo_djr_tb;
     end
     drain(20000.0);
 
-    // Sender restart on stream 0 far outside the window. The first 63
-    // headers are dropped, and the 64th relocks the stream.
-    restart_seq = (last_seq[s0] + 20000 + rnd_range(0, 20000)) & 16'hFFFF;
-    restart_sender(s0, restart_seq);
-    jump_ok[s0] = 1'b1;
-    at = $realtime + 50.0;
-    for (int i = 0; i < 48; i++) begin
-      int key = new_packet(s0, rnd_range(64, 200));
-      if (i < 31) rec[key].optional = 1'b1;
-      send_both(key, at, at + 30.0, F_NONE, F_NONE, 1'b0, 1'b0);
-      at = at + 160.0;
+    // Late against ahead at half the sequence space: behind the head by
+    // 32,767 and 32,256 is late, by 32,768 and 32,769 ahead. One copy each.
+    counter_value(R_CORE, ST_LATE, late_before);
+    counter_value(R_CORE, ST_AHEAD, ahead_before);
+    begin
+      int head = (last_seq[0] + 1) & 16'hFFFF;
+      int behind [4] = '{32767, 32256, 32768, 32769};
+      int stray_keys [$];
+      at = $realtime + 50.0;
+      foreach (behind[i]) begin
+        int key = stray_packet(0, head - behind[i], 100);
+        stray_keys.push_back(key);
+        send_both(key, at, -1.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 200.0;
+      end
+      // A header inside the window clears the relock count again.
+      send_both(new_packet(0, 100), at, at + 30.0, F_NONE, F_NONE, 1'b0, 1'b0);
+      wait_links_idle();
+      #200;
+      counter_value(R_CORE, ST_LATE, value);
+      if (value - late_before != 2) fail($sformatf("stream 0: %0d of 4 headers half the sequence space away counted late, expected 2", value - late_before));
+      counter_value(R_CORE, ST_AHEAD, value);
+      if (value - ahead_before != 2) fail($sformatf("stream 0: %0d of 4 headers half the sequence space away counted ahead, expected 2", value - ahead_before));
+      drain(20000.0);
+      foreach (stray_keys[i]) begin
+        if (rec[stray_keys[i]].outcome != 0) fail($sformatf("stream 0: seq %0d, far outside the window, left m_pkt", stray_keys[i] & 16'hFFFF));
+      end
     end
-    drain(20000.0);
-    if (last_seq[s0] != ((restart_seq + 47) & 16'hFFFF)) begin
-      fail($sformatf("stream %0d did not relock after the sender restart (last seq %0d)", s0, last_seq[s0]));
+
+    // Sender restart on stream 0 far outside the window while the stream
+    // still holds a packet. Its 80 headers only fill the relock count, and
+    // the first header after that packet has left relocks the stream.
+    begin
+      int held_key = new_packet(0, 100);
+      restart_seq = (last_seq[0] + 20000 + rnd_range(0, 20000)) & 16'hFFFF;
+      at = $realtime + 50.0;
+      send_both(held_key, at, at + 10.0, F_NONE, F_NONE, 1'b0, 1'b0);
+      restart_sender(0, restart_seq);
+      at = at + 100.0;
+      for (int i = 0; i < 40; i++) begin
+        int key = new_packet(0, 16);
+        rec[key].optional = 1'b1;
+        send_both(key, at, at + 10.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 32.0;
+      end
+      drain(20000.0);
+      if (rec[held_key].outcome != 1) fail("stream 0: the packet held across the sender restart was not released");
+      jump_ok[0] = 1'b1;
+      at = $realtime + 50.0;
+      for (int i = 0; i < 8; i++) begin
+        int key = new_packet(0, rnd_range(64, 200));
+        send_both(key, at, at + 30.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 160.0;
+      end
+      drain(20000.0);
     end
-    for (int i = 0; i < 31; i++) begin
-      if (rec[key_of(s0, restart_seq + i)].outcome != 0) begin
-        fail($sformatf("stream %0d relocked on seq %0d, before 63 headers outside the window", s0, restart_seq + i));
+    if (last_seq[0] != ((restart_seq + 47) & 16'hFFFF)) begin
+      fail($sformatf("stream 0 did not relock after the sender restart (last seq %0d)", last_seq[0]));
+    end
+    for (int i = 0; i < 40; i++) begin
+      if (rec[key_of(0, restart_seq + i)].outcome != 0) begin
+        fail($sformatf("stream 0 relocked on seq %0d while it still held a packet", restart_seq + i));
       end
     end
     check_stream_counters();
@@ -2502,7 +2585,9 @@ module borneo_djr_tb;
     tready_hold = -1;
     drain(20000.0);
 
-    // Descriptors: one-page packets of all streams
+    // Descriptors: one-page packets of all streams. At two streams the
+    // windows hold only 128 packets, so the descriptors run out because the
+    // records released during the stall keep theirs until they are read.
     tready_hold = 0;
     at = $realtime + 100.0;
     for (int i = 0; i < 200; i++) begin
@@ -2684,11 +2769,12 @@ module borneo_djr_tb;
     feed_on      = 1'b1;
     #(real'(rnd_range(300, 900)));
 
-    // Reset start swept in steps of one core cycle over 22 ns from the first
+    // Reset start swept in steps of one core cycle over 39 ns from the first
     // beat of a copy: the header word is written to the FIFO, its pointer
-    // crosses into the core and the word is read within that window.
+    // crosses into the core, the word is read and the copy is decided within
+    // that window.
     for (int p = 0; p < 2; p++) begin
-      for (int k = 0; k < 24; k++) reset_rx_point(p, 0.5 + period_ns * real'(k) + real'(rnd_range(0, 9)) * 0.02);
+      for (int k = 0; k < 44; k++) reset_rx_point(p, 0.5 + period_ns * real'(k) + real'(rnd_range(0, 9)) * 0.02);
     end
     for (int k = 0; k < 24; k++) reset_core_point(0.5 + period_ns * real'(k) + real'(rnd_range(0, 9)) * 0.02);
     // APB reset in each pclk cycle of a MAC counter read's handshake
@@ -2721,6 +2807,22 @@ module borneo_djr_tb;
       assert_reset(R_APB);
       apb_psel    = 1'b0;
       apb_penable = 1'b0;
+      if (round == 0) begin
+        // Shift mode entered and left while every reset is held. The reset
+        // synchronizers are bypassed meanwhile, so the block stays in reset.
+        #10;
+        test_mode = 1'b1;
+        scan_en   = 1'b1;
+        #100;
+        if (m_pkt_tvalid !== 1'b0 || m_coef_tvalid !== 1'b0 || s_coef_tready !== 1'b0) begin
+          fail($sformatf("in shift mode with the resets held: m_pkt_tvalid %b, m_coef_tvalid %b, s_coef_tready %b",
+                         m_pkt_tvalid, m_coef_tvalid, s_coef_tready));
+        end
+        if (scan_out !== '0) fail($sformatf("scan_out is %h before the chains are stitched", scan_out));
+        scan_en   = 1'b0;
+        test_mode = 1'b0;
+        #10;
+      end
       fork
         release_reset(R_CORE, at);
         release_reset(R_RXA, at);
@@ -2836,6 +2938,7 @@ module borneo_djr_tb;
     expect_counter(R_CORE, 6 * s + ST_KEPT, 12, "kept");
     expect_counter(R_CORE, 6 * s + ST_DUPLICATE, 12, "duplicate");
     expect_counter(R_CORE, 6 * s + ST_LATE, 0, "late");
+    expect_counter(R_CORE, 6 * num_streams, 0, "inactive");
     expect_counter(R_CORE, 6 * num_streams + 1, 1, "copy error");
 
     // Every stream disabled: the packet branch stops, counter reads still complete
@@ -2854,8 +2957,11 @@ module borneo_djr_tb;
       apb_expect(12'h008, 32'(1 << which));
       read_counter(which, 1, value, error);
       if (!error) fail($sformatf("counter read of domain %0d in reset ended without pslverr", which));
-      read_counter((which == R_CORE) ? R_RXA : R_CORE, 1, value, error);
-      if (error) fail($sformatf("counter read of a domain out of reset ended with pslverr, domain %0d in reset", which));
+      for (int other = R_CORE; other <= R_RXB; other++) begin
+        if (other == which) continue;
+        read_counter(other, 1, value, error);
+        if (error) fail($sformatf("counter read of domain %0d ended with pslverr, only domain %0d is in reset", other, which));
+      end
       // A read that starts just before the reset ends either way, never hangs
       release_reset(which, at);
       repeat (4) @(negedge pclk);
@@ -2917,6 +3023,62 @@ module borneo_djr_tb;
     drain(20000.0);
     apb_read(stream_addr(s, 12), value);
     if (value != 32'h5) fail($sformatf("stream %0d SSTAT %h after traffic, expected 5", s, value));
+    check_stream_counters();
+
+    // Enable written again while the flush waits on a stalled decoder. The
+    // release queue is full, so the flush cannot send its discards, and every
+    // header of the stream until the decoder moves is dropped as inactive.
+    begin
+      int          held_keys [$];
+      logic [31:0] inactive_before;
+      tready_hold = 0;
+      at = $realtime + 50.0;
+      for (int i = 0; i < 24; i++) begin
+        int key = new_packet(s, 16);
+        send_both(key, at, at + 10.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 40.0;
+      end
+      #(at + 2500.0 - $realtime);
+      disable_stream(s);
+      for (int i = 0; i < 40 && !value[1]; i++) apb_read(stream_addr(s, 12), value);
+      if (!value[1]) fail($sformatf("stream %0d: no flush seen with the decoder stalled", s));
+      enable_stream(s);
+      lenient_until[s] = 1.0e18;
+      for (int i = 0; i < 40 && !value[0]; i++) apb_read(stream_addr(s, 12), value);
+      if (value[1:0] != 2'b11) fail($sformatf("stream %0d: SSTAT %h, expected enabled and flushing", s, value));
+      #200;
+      counter_value(R_CORE, 6 * num_streams, inactive_before);
+      at = $realtime + 50.0;
+      for (int i = 0; i < 6; i++) begin
+        int key = new_packet(s, rnd_range(64, 200));
+        rec[key].optional = 1'b1;
+        held_keys.push_back(key);
+        send_both(key, at, at + 30.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 250.0;
+      end
+      wait_links_idle();
+      #200;
+      counter_value(R_CORE, 6 * num_streams, value);
+      if (value - inactive_before != 12) begin
+        fail($sformatf("inactive counter rose by %0d for 12 headers of a flushing stream", value - inactive_before));
+      end
+      apb_read(stream_addr(s, 12), value);
+      if (value[1] !== 1'b1) fail($sformatf("stream %0d: the flush ended with the decoder stalled", s));
+      tready_hold = -1;
+      wait_stream_state(s, 1'b1);
+      lenient_until[s] = $realtime + GRACE_NS;
+      at = $realtime + 50.0;
+      for (int i = 0; i < 4; i++) begin
+        int key = new_packet(s, rnd_range(64, 200));
+        send_both(key, at, at + 30.0, F_NONE, F_NONE, 1'b0, 1'b0);
+        at = at + 250.0;
+      end
+      drain(20000.0);
+      foreach (held_keys[i]) begin
+        if (rec[held_keys[i]].outcome != 0) fail($sformatf("stream %0d seq %0d left m_pkt, but it came while its stream flushed",
+                                                         s, held_keys[i] & 16'hFFFF));
+      end
+    end
     check_stream_counters();
   endtask
 
@@ -3020,6 +3182,47 @@ module borneo_djr_tb;
       send_both(key_head, -1.0, at + 2.5 * real'(i), F_NONE, F_NONE, 1'b0, 1'b0);
       drain(5000.0);
     end
+
+    // A copy's end against the other path's header of the same packet: B
+    // starts so that its header word reaches the core from 5 ns before to
+    // 5 ns after the last word of A, in 0.4 ns steps. A ends in error in the
+    // first sweep, so the packet must come from B, and ends good in the
+    // second, so B must be dropped or aborted. Each packet is kept once.
+    begin
+      logic [31:0] kept_before;
+      logic [31:0] duplicate_before;
+      logic [31:0] value;
+      int          trials = 0;
+      counter_value(R_CORE, ST_KEPT, kept_before);
+      counter_value(R_CORE, ST_DUPLICATE, duplicate_before);
+      for (int a_error = 1; a_error >= 0; a_error--) begin
+        for (int i = 0; i < 26; i++) begin
+          int key = new_packet(0, 64);
+          at = $realtime + 50.0;
+          send_both(key, at, at + 10.0 + 0.4 * real'(i), F_NONE, F_NONE, a_error[0], 1'b0);
+          trials++;
+          drain(5000.0);
+        end
+      end
+      counter_value(R_CORE, ST_KEPT, value);
+      if (value - kept_before != trials) fail($sformatf("stream 0: %0d copies kept for %0d packets", value - kept_before, trials));
+      counter_value(R_CORE, ST_DUPLICATE, value);
+      if (value - duplicate_before > trials / 2) fail($sformatf("stream 0: %0d duplicates counted, at most %0d possible", value - duplicate_before, trials / 2));
+    end
+
+    // A copy's error end against a release on the same stream: packet n on B
+    // alone, n+1 on A alone with a MAC error, so that its slot empties while
+    // n leaves. The start of A is swept over 24 ns in 0.25 ns steps, which
+    // covers the due rounding of n and the scheduler's round.
+    at = $realtime + 50.0;
+    for (int i = 0; i < 96; i++) begin
+      int key_good = new_packet(0, 16);
+      int key_bad  = new_packet(0, 32);
+      send_both(key_good, -1.0, at, F_NONE, F_NONE, 1'b0, 1'b0);
+      send_both(key_bad, at + 0.25 * real'(i), -1.0, F_NONE, F_NONE, 1'b1, 1'b0);
+      at = at + 150.0;
+    end
+    drain(20000.0);
     check_stream_counters();
     capacity_after = 1'b1;
   endtask

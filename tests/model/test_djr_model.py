@@ -13,6 +13,8 @@ import djr_scenarios as sc              # noqa: E402
 import gen_cases                        # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
+NS = dm.NUM_STREAMS
+LAST = NS - 1
 EXTREMES = [-32768, -32767, -3, -1, 0, 1, 2, 32766, 32767]
 
 
@@ -52,8 +54,18 @@ def tuser(stream, lost=0, low=1, sol=0, sop=0, frow=0):
     return (stream << dm.CU_STR_LSB) | lost | (low << 1) | (sol << 2) | (sop << 3) | (frow << 4)
 
 
+def test_design_stream_count(tmp_path):
+    top = tmp_path / "top.sv"
+    top.write_text("module top #(\n  parameter int NUM_STREAMS = 3\n) ();\nendmodule\n")
+    assert dm.design_streams(top) == 3
+    top.write_text("module top ();\nendmodule\n")
+    with pytest.raises(ValueError):
+        dm.design_streams(top)
+    assert 2 <= NS <= 6
+
+
 def test_conceal_model_row_store():
-    model = dm.ConcealModel(4)
+    model = dm.ConcealModel(NS)
     row = [dm.pack_lanes([4 * beat + lane for lane in range(4)]) for beat in range(16)]
 
     # Received first row, then a lost row rebuilt from it.
@@ -71,7 +83,7 @@ def test_conceal_model_row_store():
 
 
 def test_conceal_high_band_and_index():
-    model = dm.ConcealModel(4)
+    model = dm.ConcealModel(NS)
     low = dm.pack_lanes([8, 8, 8, 8])
     model.step(tuser(0, sol=1, sop=1, frow=1), low)
     model.step(tuser(0, low=0, sol=1), dm.pack_lanes([1, 1, 1, 1]))
@@ -86,19 +98,21 @@ def test_conceal_high_band_and_index():
 
 
 def test_conceal_region_limit():
-    model = dm.ConcealModel(4)
-    assert model.region == 128
-    assert dm.ConcealModel(3).region == 170
-    for beat in range(130):
-        model.step(tuser(2, sol=beat == 0, sop=beat == 0, frow=1), dm.pack_lanes([50] * 4))
-    out = [model.step(tuser(2, lost=1, sol=beat == 0, sop=beat == 0), 0)[1] for beat in range(130)]
-    assert dm.unpack_lanes(out[127]) == [50, 50, 50, 50]
+    model = dm.ConcealModel(NS)
+    region = 512 // NS
+    assert model.region == region
+    assert (dm.ConcealModel(2).region, dm.ConcealModel(3).region) == (256, 170)
+    for beat in range(region + 2):
+        model.step(tuser(LAST, sol=beat == 0, sop=beat == 0, frow=1), dm.pack_lanes([50] * 4))
+    out = [model.step(tuser(LAST, lost=1, sol=beat == 0, sop=beat == 0), 0)[1]
+           for beat in range(region + 2)]
+    assert dm.unpack_lanes(out[region - 1]) == [50, 50, 50, 50]
     # Beats past the region have no row above and repeat their left neighbour.
-    assert dm.unpack_lanes(out[128]) == [50, 50, 50, 50]
-    model.step(tuser(2, sol=1, sop=1), dm.pack_lanes([-7] * 4))
-    for beat in range(1, 129):
-        model.step(tuser(2), dm.pack_lanes([-7] * 4))
-    last = model.step(tuser(2, lost=1), 0)[1]
+    assert dm.unpack_lanes(out[region]) == [50, 50, 50, 50]
+    model.step(tuser(LAST, sol=1, sop=1), dm.pack_lanes([-7] * 4))
+    for beat in range(1, region + 1):
+        model.step(tuser(LAST), dm.pack_lanes([-7] * 4))
+    last = model.step(tuser(LAST, lost=1), 0)[1]
     assert dm.unpack_lanes(last) == [-7, -7, -7, -7]
 
 
@@ -117,6 +131,7 @@ def test_conceal_files_match_model():
     expected = gen_cases.read_coefficients(CASES / "conceal_out.hex")
     assert 1000 < len(inputs) < 4096
     assert conceal_mismatches(inputs, expected) == []
+    assert {user >> dm.CU_STR_LSB for user, _ in inputs} == set(range(NS))
 
 
 def test_corrupted_conceal_vector_is_caught():
@@ -143,6 +158,18 @@ def test_conceal_vectors_cover_edges():
     assert seen == {0x00, 0x02, 0x06, 0x12, 0x16, 0x04, 0x10, 0x14}
     lanes = [lane for _, data in inputs for lane in dm.unpack_lanes(data)]
     assert -32768 in lanes and 32767 in lanes
+    # A lost row of the last stream reaches past its region of the row store.
+    model = dm.ConcealModel(NS)
+    beyond = 0
+    for user, data in inputs:
+        stream = user >> dm.CU_STR_LSB
+        if user & (1 << dm.CU_SOP):
+            model.beat_index[stream] = 0
+        index = model.beat_index[stream]
+        model.step(user, data)
+        if user & 3 == 3 and not user & (1 << dm.CU_FROW) and index >= model.region:
+            beyond += 1
+    assert beyond >= 8
 
 
 def test_generated_files_are_current():
@@ -181,7 +208,8 @@ def test_sizes():
 
 # PACKET PATH
 
-def config(delays=(250, 250, 250, 250)):
+def config(delays=(250,)):
+    delays = list(delays) + [250] * (NS - len(delays))
     return sc.stream_configs([8 * delay for delay in delays])
 
 
@@ -254,7 +282,7 @@ def test_error_copy_replaced_by_other_path():
 
 
 def test_window_edges_and_wrap():
-    configs = config((600, 600, 600, 600))
+    configs = config((600,) * NS)
     stream = sender(configs, 1, first_seq=65500)
     packets = [stream.next(64) for _ in range(70)]
     links = sc.Links()
@@ -270,7 +298,7 @@ def test_window_edges_and_wrap():
 
 def test_relock_after_64_headers():
     configs = config()
-    stream = sender(configs, 2, first_seq=1000)
+    stream = sender(configs, LAST, first_seq=1000)
     links = sc.Links()
     old = [stream.next(100) for _ in range(3)]
     stream.restart(30000, random.Random(5))
@@ -279,13 +307,13 @@ def test_relock_after_64_headers():
     steady(configs, links, new, start=6000, period=300, lag=100)
     result = run(configs, links)
     # Headers alternate between the links, so the 64th is B's copy of the 32nd.
-    assert outcome_of(result, 2) == [(1000, False), (1001, False), (1002, False)] + \
+    assert outcome_of(result, LAST) == [(1000, False), (1001, False), (1002, False)] + \
         [(30000 + n, False) for n in range(31, 40)]
-    assert result.streams[2].counters["late"] + result.streams[2].counters["ahead"] == 63
+    assert result.streams[LAST].counters["late"] + result.streams[LAST].counters["ahead"] == 63
 
 
 def test_no_relock_while_packets_held():
-    configs = config((2000, 250, 250, 250))
+    configs = config((2000,))
     stream = sender(configs, 0, first_seq=7)
     links = sc.Links()
     old = [stream.next(100) for _ in range(2)]
@@ -302,7 +330,7 @@ def test_no_relock_while_packets_held():
 
 def test_parser_checks():
     configs = config()
-    stream = sender(configs, 3)
+    stream = sender(configs, LAST)
     faults = ["version", "padding", "pt", "marker", "foreign", "short"]
     packets = [stream.next(200) for _ in range(len(faults) + 1)]
     links = sc.Links()
@@ -310,7 +338,7 @@ def test_parser_checks():
         links.both(packets[index], 500 * index, 500 * index + 50, fault_a=fault, fault_b=fault)
     links.both(packets[-1], 500 * len(faults), None)
     result = run(configs, links)
-    assert outcome_of(result, 3) == [(packets[-1].seq, False)]
+    assert outcome_of(result, LAST) == [(packets[-1].seq, False)]
     counters = result.parsers[0].counters
     assert counters["no_match"] == 1
     assert counters["bad_header"] == 5
@@ -352,10 +380,10 @@ def test_page_exhaustion_under_stall():
 
 def descriptor_burst(size):
     configs = config()
-    senders = [sender(configs, s) for s in range(3)]
+    senders = [sender(configs, s) for s in range(NS)]
     links = sc.Links()
     for number in range(150):
-        links.both(senders[number % 3].next(size), 40 * number, 40 * number + 1000)
+        links.both(senders[number % NS].next(size), 40 * number, 40 * number + 1000)
     for index, s in enumerate(senders):
         links.both(s.next(size), 12000 + 100 * index, None)
     return configs, links
@@ -367,12 +395,14 @@ def test_descriptor_exhaustion_under_stall(size, buffered):
     result = run(configs, links, stalls=[(300, 9000)])
     released = sum(not record.loss for record in result.records)
     # The reader fills its nine output beats during the stall and frees the
-    # packets it has read completely, so as many more copies are kept.
-    assert released == 128 + buffered + 3
+    # packets it has read completely, so as many more copies are kept. At two
+    # streams the windows hold only 128 packets, and the descriptors run out
+    # because the released records waiting for the reader keep theirs.
+    assert released == 128 + buffered + NS
     assert result.min_free_descs == 0
 
     held = run(configs, links, stalls=[(300, 9000)], output_beats=0)
-    assert sum(not record.loss for record in held.records) == 128 + 3
+    assert sum(not record.loss for record in held.records) == 128 + NS
 
 
 def test_chain_free_pace():
@@ -393,7 +423,7 @@ def test_stability_check_covers_output_buffer():
 
 
 def test_early_release_when_pool_low():
-    configs = config((1250, 250, 250, 250))
+    configs = config((1250,))
     stream = sender(configs, 0)
     links = sc.Links()
     for number in range(30):
