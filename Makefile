@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 NUM_THREADS ?= 6
 SIGNOFF     := signoff run signoff/borneo_djr.toml
 
-.PHONY: all test bench reset-x early signoff model-test clean
+.PHONY: all test bench reset-x early signoff own-checks model-test clean
 
 all: place
 
@@ -27,9 +27,25 @@ reset-x:
 early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
+# OWN CHECKS
+# Targets that the sign-off command does not measure, on the final database
+OWN_CHECKS := scan_shift clock_tree slvt_share hold_buffers idle_power utilization
+
+own-checks: $(FLOW_OUT)/final.odb
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  checks/$$check/run.sh --db $(FLOW_OUT)/final.odb --out build/checks/$$check || status=1; \
+	done; \
+	exit $$status
+
 # FULL SIGN-OFF
-signoff:
-	$(SIGNOFF) --out build/signoff/full
+# The flow to GDS and the hand-off views, then the command and the own checks.
+# Both run before the target reports a failure.
+signoff: views
+	@status=0; \
+	$(SIGNOFF) --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 clean:
-	rm -rf build/flow build/signoff build/model
+	rm -rf build/flow build/signoff build/model build/checks

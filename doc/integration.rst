@@ -56,8 +56,11 @@ clocks.
 register in the chip. The block uses bits [14:3] only.
 
 The ``clk_core`` tree inside the block has an always-on branch and two gated
-branches, built to one insertion delay (target 280 ps, limit 350 ps). The chip
-sees one clock pin per domain and the insertion delay in the Liberty views.
+branches that start together at the centroid of the core clock's sinks. The
+specification's limit is 350 ps of insertion delay. The MAC and APB trees meet
+it, and the core tree does not yet (about 430 ps mean at SS, see the run
+records). The chip sees one clock pin per domain and the insertion delay in the
+Liberty views.
 
 Resets
 ------
@@ -106,8 +109,9 @@ Modes and scan
 Full scan with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``: 13 on the
 ``clk_core`` tree, one each on the MAC clocks and one on ``pclk``. Each chain
 stays within one clock tree, so there are no lock-up latches. The chains invert,
-because ``SDFHx1`` has only QN. The longest chains (MAC domains, about 1,900
-flip-flops at the estimated size) set the shift length. The chain order and
+because ``SDFHx1`` has only QN. The longest chains (MAC domains, 1,865
+flip-flops each at two streams) set the shift length; the core chains hold about
+1,040 and the APB chain 203. The chain order and
 lengths come with the netlist. The SRAMs are not tested through the chains.
 
 Ports and budgets

@@ -896,6 +896,24 @@ clock tree, so no lock-up latch is needed.
 The SRAM clock pins are taken off the tree builder's macro tree and balanced with
 the registers, and the SRAM input hold is met by delay cells (see hold budget).
 
+The flow builds the trees in this order:
+
+* The core mux, both root gates and a root buffer for ``clk_aon`` stand together
+  at the centroid of the core clock's sinks, so the three branches start at one
+  point.
+* Every register-enable gate from synthesis drives its registers directly,
+  with no tree of its own. A gate with more than 16 sinks is cloned, and each
+  clone takes the sinks of one region.
+* The tree builder builds one tree below each branch root and below the MAC
+  and APB muxes, and the SRAM clock pins then join the nearest leaf net of
+  their branch.
+
+The four trees are not padded to one insertion delay. Shift hold between them
+and along the chains is repaired with delay cells. As built, the MAC and APB
+trees meet the 350 ps limit, but the core tree does not: about 430 ps mean and
+500 ps at the latest sink at SS, with registers under a gate clone one gate
+later than those on the branch tree. The run records give the figures.
+
 Scan
 ----
 
@@ -1178,7 +1196,9 @@ chain, a four-state reset simulation (Icarus) in which no control output is
 unknown after reset, skew and insertion delay per domain with macro pins counted,
 SLVT share, hold-buffer area per mode and corner, idle power from the idle run
 against the workload's, and utilization. Everything else is checked by the
-``signoff`` command.
+``signoff`` command. The block has no hierarchy of hardened partitions, so the
+sign-off timing of the flat layout is the whole timing, and no separate flat
+timing script is needed.
 
 Flow
 ----

@@ -31,10 +31,24 @@ MAX_ROUTING_LAYER := M7
 PLACE_DENSITY    ?= 0.62
 SCAN_CHAINS      := 16
 
+# CLOCK TREE AND REPAIR
+CTS_BUFFER          ?= BUFx12_ASAP7_75t_L
+CTS_BRANCH_BUFFER   ?= BUFx16f_ASAP7_75t_L
+CTS_ROOT_GATE       ?= ICGx4_ASAP7_75t_L
+CTS_GATE_SINKS      ?= 16
+CTS_BUFFER_DISTANCE ?= 60
+SETUP_MARGIN_PS  ?= 0
+HOLD_MARGIN_PS   ?= 10
+
+# ROUTING
+ROUTE_ADJUSTMENT ?= 0.25
+FILL_CELLS       := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
 export FLOW_OUT PLATFORM_DIR NUM_THREADS DESIGN_TOP RTL_FILES
 export ABC_DELAY_PS SYNTH_VT SYNTH_DONT_USE CLOCK_GATE_MIN
 export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO BANK_CHANNEL MIN_ROW_LENGTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS
+export CTS_BUFFER CTS_BRANCH_BUFFER CTS_ROOT_GATE CTS_GATE_SINKS CTS_BUFFER_DISTANCE SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENT FILL_CELLS
 
 FLOW_SDC   := constraints/func.sdc
 PLACED_ODB := $(FLOW_OUT)/detail_place.odb
@@ -115,3 +129,47 @@ flow-image: $(FLOW_OUT)/detail_place.png
 
 $(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py
+
+# CLOCK TREE, ROUTING AND GDS
+.PHONY: cts cts_shift cts_repair global_route detail_route final route
+cts:          $(FLOW_OUT)/cts.odb
+cts_shift:    $(FLOW_OUT)/cts_shift.odb
+cts_repair:   $(FLOW_OUT)/cts_repair.odb
+global_route: $(FLOW_OUT)/global_route.odb
+detail_route: $(FLOW_OUT)/detail_route.odb
+route:        detail_route
+final:        $(FLOW_OUT)/final.gds
+
+SHIFT_SDC  := constraints/shift.sdc
+PYTHON_EXE ?= python3
+
+$(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_ROOT_GATE) $(CTS_GATE_SINKS) $(CTS_BUFFER_DISTANCE)))
+$(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(HOLD_MARGIN_PS)))
+$(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
+$(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
+$(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,final,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
+	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
+
+$(FLOW_OUT)/cts_shift.odb: $(FLOW_OUT)/cts_shift.stamp
+	$(call run_stage,cts_shift,$(OPENROAD) flow/cts_shift.tcl)
+
+$(FLOW_OUT)/cts_repair.odb: $(FLOW_OUT)/cts_repair.stamp
+	$(call run_stage,cts_repair,$(OPENROAD) flow/cts_repair.tcl)
+
+$(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/global_route.stamp
+	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
+	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+# The final stage writes the database, DEF and netlist, then streams the GDS.
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp
+	$(call run_stage,final,$(OPENROAD) flow/final.tcl)
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/stream_gds.py
+	$(call run_stage,stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(FLOW_OUT)/final.def $@)
