@@ -28,14 +28,19 @@ early: place
 	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
 
 # OWN CHECKS
-# Targets that the sign-off command does not measure, on the final database
-OWN_CHECKS := scan_shift clock_tree slvt_share hold_buffers idle_power utilization
+# Targets that the sign-off command does not measure, on the final database.
+# The clock tree check extracts parasitics once, and the power checks reuse them.
+CHECK_DB := $(FLOW_OUT)/final.odb
+CHECK_SPEF := build/checks/clock_tree/extracted.spef
 
-own-checks: $(FLOW_OUT)/final.odb
+own-checks: $(CHECK_DB)
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
-	  checks/$$check/run.sh --db $(FLOW_OUT)/final.odb --out build/checks/$$check || status=1; \
-	done; \
+	checks/clock_tree/run.sh --db $(CHECK_DB) --out build/checks/clock_tree || status=1; \
+	checks/hold_buffers/run.sh --db $(CHECK_DB) --spef $(CHECK_SPEF) --out build/checks/hold_buffers || status=1; \
+	checks/idle_power/run.sh --db $(CHECK_DB) --spef $(CHECK_SPEF) --out build/checks/idle_power || status=1; \
+	checks/scan_shift/run.sh --db $(CHECK_DB) --out build/checks/scan_shift || status=1; \
+	checks/slvt_share/run.sh --db $(CHECK_DB) --out build/checks/slvt_share || status=1; \
+	checks/utilization/run.sh --db $(CHECK_DB) --floorplan $(FLOW_OUT)/floorplan.odb --out build/checks/utilization || status=1; \
 	exit $$status
 
 # FULL SIGN-OFF

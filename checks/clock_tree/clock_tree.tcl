@@ -1,0 +1,65 @@
+source checks/common.tcl
+set corner [check_corner]
+
+read_db $::env(CHECK_DB)
+read_corner_libraries $corner
+read_parasitics
+
+# Functional mode after the tree, so that port budgets count from the mean arrival
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+
+# Skew and insertion are tree figures, so they are taken without the OCV
+# derates, which the timing budget counts on their own line.
+unset_timing_derate
+
+# SINKS
+# Register clock pins, and every macro input that a clock reaches in case a
+# macro view has no register. Clock gates are part of the tree.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_property [get_cells -of_objects $pin] ref_name]
+  if {![string match ICG* $cell]} {
+    dict set sinks [get_full_name $pin] [list $pin [expr {[[[ord::get_db] findMaster $cell] isBlock] ? "macro" : "register"}]]
+  }
+}
+foreach inst [get_cells *] {
+  if {[[[ord::get_db] findMaster [get_property $inst ref_name]] isBlock]} {
+    foreach pin [get_pins -of_objects $inst] {
+      if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] > 0} {
+        dict set sinks [get_full_name $pin] [list $pin macro]
+      }
+    }
+  }
+}
+
+# ARRIVALS
+# Rising edges only: every register and macro takes the rising clock edge.
+set arrivals [dict create]
+set unclocked {}
+foreach sink [dict values $sinks] {
+  lassign $sink pin kind
+  set clocks [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $clocks] != 1} {
+    lappend unclocked "[get_full_name $pin] {$clocks}"
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  dict lappend arrivals [lindex $clocks 0] [list $arrival [get_full_name $pin] $kind]
+}
+
+set report [open $::env(CHECK_OUT)/$corner.tsv w]
+puts $report "corner\tdomain\tsinks\tmacro_sinks\tmin_ps\tmax_ps\tmin_pin\tmax_pin"
+foreach domain [lsort [dict keys $arrivals]] {
+  set sorted [lsort -real -index 0 [dict get $arrivals $domain]]
+  set macro_count [llength [lsearch -all -index 2 $sorted macro]]
+  lassign [lindex $sorted 0] min_arrival min_pin
+  lassign [lindex $sorted end] max_arrival max_pin
+  puts $report [format "%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\t%s" $corner $domain [llength $sorted] $macro_count \
+    $min_arrival $max_arrival $min_pin $max_pin]
+}
+foreach entry $unclocked {
+  puts $report "$corner\tunclocked\t$entry"
+}
+close $report

@@ -1,0 +1,136 @@
+Own sign-off checks
+===================
+
+The ``signoff`` command judges most of the block. Six targets of the
+specification are outside what it measures, and we check them with short
+scripts of our own under ``checks/``. Each script takes a database and an
+output folder, prints its figures, and ends with ``CHECK PASS <name>`` or
+``CHECK FAIL <name>: <reason>``. It writes ``result.json`` in the output folder
+and exits non-zero on a miss. A missing tool or file, a tool that fails or times
+out, or a report that cannot be read also ends in ``CHECK FAIL``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 28
+
+   * - check
+     - command
+     - other options
+   * - scan shift
+     - ``checks/scan_shift/run.sh --db build/flow/final.odb --out build/checks/scan_shift``
+     - ``--netlist``, ``--synchronizers``, ``--check-bits``, ``--seed``
+   * - clock tree
+     - ``checks/clock_tree/run.sh --db build/flow/final.odb --out build/checks/clock_tree``
+     - ``--skew-limit``, ``--insertion-limit`` (ps)
+   * - SLVT share
+     - ``checks/slvt_share/run.sh --db build/flow/final.odb --out build/checks/slvt_share``
+     - ``--limit`` (%)
+   * - hold buffers
+     - ``checks/hold_buffers/run.sh --db build/flow/final.odb --out build/checks/hold_buffers``
+     - ``--limit`` (%)
+   * - idle power
+     - ``checks/idle_power/run.sh --db build/flow/final.odb --out build/checks/idle_power``
+     - ``--netlist``, ``--bench``, ``--limit``, ``--min-annotated`` (%)
+   * - utilization
+     - ``checks/utilization/run.sh --db build/flow/final.odb --out build/checks/utilization``
+     - ``--floorplan``, ``--halo`` (um), ``--target`` (%)
+
+Parasitics come from ``extract_parasitics`` with the platform's
+``rcx_patterns.rules`` on the routed database, or from ``--spef FILE``. On a
+database that is not routed yet, ``--placement`` takes the placement estimate
+instead, and the printed figures say so. Such a result is a progress figure, not
+a sign-off one. Tools use at most ``CHECK_THREADS`` threads (default 3).
+
+Scan shift
+----------
+
+We write the netlist from the database and trace each chain in it, from
+``scan_in[n]`` through the ``SI`` and ``QN`` pins of every flop, across buffers
+and inverters, to ``scan_out[n]``. The trace gives each chain's length and its
+inversion, one per ``SDFH`` hop and one per inverter. It fails if a chain breaks
+or forks, leaves on another chain's output, mixes functional clocks (taken from
+the timer with the functional constraints, gated branches under their root) or
+runs on another clock than the plan gives it (chains 0 to 12 on ``clk_core``,
+then ``rx_clk_a``, ``rx_clk_b`` and ``pclk``). It also fails if a flop from
+``build/flow/synchronizers.txt`` is on a chain, if a listed name is missing from
+the netlist, if a scan flop is on no chain, or if a plain flop is not a listed
+synchronizer. A Verilator testbench then shifts a pseudo-random pattern into all
+16 inputs at once, with ``test_mode`` and ``scan_en`` high, ``scan_clk`` at 10 ns
+and the functional clocks held low. Every chain must return its pattern at
+``scan_out`` exactly its length later, with its inversion, for at least 256 bits.
+Flops start from random values. The kit's sequential models race in a zero-delay
+netlist, so ``checks/gates/cells.v`` replaces them with plain models of the same
+Liberty function, and LVT and SLVT cells use the RVT models.
+
+Clock tree
+----------
+
+We time functional mode at SS and at FF with propagated clocks, after setting
+``clock_tree_built`` and reading ``constraints/func.sdc``. The sinks are the
+clock pins of all registers and every macro input that a clock reaches, so the
+SRAM clock pins are counted. Clock gates are part of the tree, and a sink under a
+gated branch belongs to its root clock. For each of ``clk_core``, ``rx_clk_a``,
+``rx_clk_b`` and ``pclk`` the skew is the latest minus the earliest rising
+arrival at its sinks, and the insertion delay is the latest arrival. Both ends
+of the skew use the late arrival, so the difference between early and late slew
+propagation is not counted as skew. The figures are taken without the 5% OCV derates, because the timing budget carries
+the derate on a line of its own. The limits are 80 ps of skew and 350 ps of
+insertion delay in every domain at both corners.
+
+SLVT share
+----------
+
+We count the standard cells of the database by threshold flavour from their
+master names (``_R``, ``_L``, ``_SL``). Macros, taps, fillers and decaps are not
+counted. The SLVT share is the SLVT count over all counted cells, limit 28%.
+
+Hold buffers
+------------
+
+Hold repair names the buffers that it inserts ``hold<N>``, and we take every
+instance of that name as a hold buffer. The script fails if one of them is not a
+buffer cell. The figure against the limit is the area of all hold buffers over
+the standard-cell area (macros, taps, fillers and decaps excluded), limit 10%.
+We also report which hold buffers each mode and corner needs, for ``func`` and
+``shift`` at SS, TT and FF. Each mode and corner is timed with its own
+constraints, propagated clocks and parasitics. For every hold buffer we take its
+own early delay (the mean of the rising and falling ``A`` to ``Y`` delays) and
+the hold slack through its output. Buffers in series, where one output feeds
+only the next buffer, form a chain, and the slack at the chain's last output
+covers every path through it. Buffers are taken out of a chain, shortest delay
+first, as long as their summed delay stays within that slack. The ones left are
+needed in that mode and corner. A buffer alone is therefore needed when the
+hold slack through it would be negative without its delay. The method ignores
+the change of load on the driver when a buffer is taken out, and a buffer that
+drives several loads is judged on its own slack and delay.
+
+Idle power
+----------
+
+Activity comes from the testbench's own ``idle`` run (all streams
+unsubscribed, both links busy with other traffic) and, for full load, from its
+``workload`` run. The bench writes no files, so ``checks/idle_power/power_top.sv``
+instantiates it and dumps SAIF. Both runs first go through the RTL, where each
+must pass and where the span of link traffic is found. The window of each run is
+that span. The netlist written from the database then runs the same bench with
+Verilator, dumping SAIF over the window (``--trace-saif`` with
+``--trace-underscore``, so that the netlist's ``_N_`` nets are kept). Verilator
+counts SAIF time from zero, so ``window.py`` takes the time before the window out
+of the duration and of each bit's time at 0. A bit that is high when the dump
+opens counts one extra transition, which overstates the activity slightly.
+OpenROAD then reads the SAIF under ``power_top/bench/dut/gates`` and runs
+``report_power`` at TT with the parasitics. Standard-cell power is the total
+without the macros and pads. The idle standard-cell power must be at most 15% of
+the workload's, at least 90% of the pins must be annotated in each run, and the
+idle window must see no ``m_pkt`` beat.
+
+Utilization
+-----------
+
+The starting utilization is taken from the floorplan database as the
+specification defines it, standard cells and macros over the core area, and
+must be within 0.5 points of 54%. The final standard-cell utilization is the
+cell area of the final database over the core area left after the macros and
+their halos. The halo is ``MACRO_HALO`` from ``flow/flow.mk``, and the halos are
+merged where they overlap and clipped to the core. Taps, fillers and decaps are
+not counted as cell area. The final figure has no limit and is reported.
