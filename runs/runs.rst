@@ -69,7 +69,7 @@ Runs
      - not routed
      - 10,313 placed
    * - place-6
-     - see place-6.rst
+     - 6dbfac2
      - detailed placement
      - +2.4
      - 0
@@ -77,6 +77,15 @@ Runs
      - no global route
      - not routed
      - 8,656 at synthesis, 56,803 cells
+   * - route-1
+     - 25925da RTL, 7512358 flow
+     - GDS, whole sign-off run
+     - -17.6 (sign-off, 3 endpoints)
+     - -0.023
+     - -1.7 func FF, -36.8 shift FF
+     - 0
+     - 3 router markers (M4)
+     - 11,207 routed
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -86,4 +95,4 @@ the keep change it carried had no effect.
 
 Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 ``synthesis-streams.rst`` (synth-ns2 to synth-ns4), ``place-6.rst`` (place-5 and
-place-6).
+place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``mutants-2.rst``.
