@@ -54,7 +54,7 @@ FLOW_SDC   := constraints/func.sdc
 PLACED_ODB := $(FLOW_OUT)/detail_place.odb
 OPENROAD   := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: synth floorplan pdn scan global_place chains detail_place place check-floorplan flow-image FORCE
+.PHONY: synth floorplan pdn scan global_place chains detail_place place check-floorplan flow-image flow-congestion FORCE
 .DELETE_ON_ERROR:
 
 synth:        $(FLOW_OUT)/synth.v
@@ -126,6 +126,12 @@ check-floorplan: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_floorplan.tcl
 
 flow-image: $(FLOW_OUT)/detail_place.png
+
+# Track use of the routed signal wires on M2 to M7, in tiles of 2 um
+flow-congestion: $(FLOW_OUT)/final_congestion.png
+
+$(FLOW_OUT)/final_congestion.png: $(FLOW_OUT)/final.def flow/congestion.py
+	python3 flow/congestion.py $< $@
 
 $(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py

@@ -112,3 +112,11 @@ Diagnosis and next steps
   stage on the routed database.
 
 .. image:: route-1.png
+
+Track use of the routed signal wires on M2 to M7 in tiles of 2 um, from
+``make flow-congestion`` (``flow/congestion.py`` on ``final.def``): mean 8.6%,
+99th percentile 27.5%, highest tile 36.5%, white empty, yellow at half the
+tracks. Global routing ended with no overflow, so no congestion report was
+written there.
+
+.. image:: route-1-congestion.png
