@@ -1200,6 +1200,14 @@ against the workload's, and utilization. Everything else is checked by the
 sign-off timing of the flat layout is the whole timing, and no separate flat
 timing script is needed.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 25925da. Its netlist at 54% starting utilization
+gives a die of 251.10 x 167.40 um (42,034 um2) with the long edges north and
+south. From here on an RTL change needs a reason from a report, a review or a
+failing test.
+
 Flow
 ----
 

@@ -25,6 +25,10 @@ The block is **not signed off**. The RTL, the testbench and the flow to GDS are 
 
 Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estimates.
 
+## RTL freeze
+
+The RTL is frozen at commit 25925da. The die outline comes from its netlist's cell and macro area at 54% starting utilization, as a 3:2 rectangle with the long edges north and south: 251.10 x 167.40 um, 42,034 um2 (run route-1). From here on an RTL change needs a reason from a report, a review or a failing test.
+
 ## What is open
 
 - Synthesis writes the ports bit by bit (`splitnets -ports`), so the sign-off command cannot bind the bench to the netlists: gate simulation, power and IR drop stop with an error. The fix is in synthesis and in the scripts that look ports up by their escaped names (`chains.tcl`, `check_floorplan.tcl`), and needs a new run to GDS.
@@ -32,7 +36,6 @@ Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estima
 - Synthesis packs the eight bank row registers into two 32-bit words, so the sign-off command's RTL-to-layout comparison pairs 8 registers by name with the wrong bank and fails on them. The equivalence of the synthesized netlist and the layout passes.
 - A few setup and hold endpoints, 3 router markers on M4 beside the SRAM pins, and two slew pins on a PTP register are left. They are meant for an ECO stage on the routed database, which is not written yet.
 - Two mutants survive (`runs/mutants-2.rst`), and no test has been found that shows either at the ports.
-- RTL freeze is not declared: the port fix and the clock changes above come first.
 
 ## Layout of the repository
 
