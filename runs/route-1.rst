@@ -90,6 +90,10 @@ MAC and APB clocks pass). The flow's own report on the same parasitics reads a
 lower core insertion (319 ps latest at SS); the two readings still have to be
 reconciled, and the own check's figure stands until then.
 
+``make views`` on the same database wrote the abstract LEF, the netlists, one
+SPEF and six Liberty models (func and shift at SS, TT and FF, each corner in a
+session of its own), about 13 minutes in all.
+
 Diagnosis and next steps
 ------------------------
 
