@@ -112,6 +112,12 @@ Diagnosis and next steps
 * The port registers of ``clk_core`` (PTP time and the east ports) arrive up
   to 80 ps before the clock's mean, against a window of 44 ps. They sit on the
   always-on branch, whose tree is shallower than the packet branch.
+* Shift hold is repaired only in the shift stage, before the functional
+  repair and global routing; later stages repair the functional mode alone,
+  because this OpenROAD cannot keep both modes' constraints in one session
+  (reading a mode's SDC again after its scenes exist stops the timer on the
+  inputs whose delay has a reference pin). The shift hold misses at sign-off
+  come from that. The ECO stage must repair each mode in a session of its own.
 * The last setup and hold endpoints and the 3 M4 markers are left for an ECO
   stage on the routed database.
 
