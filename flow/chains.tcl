@@ -81,7 +81,7 @@ foreach {clock count} $plan {
 # STITCHING
 # SDFHx* has only QN, so every hop inverts; the tester accounts for the parity.
 proc port_net {name} {
-  set bterm [$::block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
     utl::error FLW 23 "port $name is missing"
   }
@@ -153,5 +153,34 @@ foreach chain $chains {
   incr index
 }
 close $report
+
+# SCAN PORT BUFFERS
+# The scan ports had no net to buffer in global placement. Each now gets a
+# buffer beside its pin. A scan output's buffer drives the port alone, because
+# the last flop of a chain may also feed logic.
+proc pin_location {bterm} {
+  set core [$::block getCoreArea]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax])}]
+  return [list $x $y]
+}
+set port_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+for {set index 0} {$index < $chain_count} {incr index} {
+  set scan_in [port_net "scan_in\[$index\]"]
+  lassign [pin_location $scan_in] x y
+  insert_buffer -net [[$scan_in getNet] getName] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name scan_in_${index}_buffer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+  set scan_out [port_net "scan_out\[$index\]"]
+  set buffer [odb::dbInst_create $block $port_master scan_out_${index}_buffer]
+  set net [odb::dbNet_create $block scan_out_${index}_port]
+  [$buffer findITerm A] connect [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation {*}[pin_location $scan_out]
+  $buffer setPlacementStatus PLACED
+}
 
 write_stage chains

@@ -56,8 +56,8 @@ set core [$block getCoreArea]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set utilization [expr {100 * $area / $core_area}]
 puts [format "utilization at floorplan %.1f %%" $utilization]
-if {abs($utilization - $::env(CORE_UTILIZATION)) > 1.0} {
-  fail [format "utilization at floorplan %.1f %%, target %s %%" $utilization $::env(CORE_UTILIZATION)]
+if {$utilization > $::env(MAX_UTILIZATION)} {
+  fail [format "utilization at floorplan %.1f %%, above %s %%" $utilization $::env(MAX_UTILIZATION)]
 }
 odb::dbDatabase_destroy $floorplan_db
 
@@ -71,8 +71,8 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
-if {abs($die_width / $die_height - 1.5) > 0.01} {
-  fail [format "die %.2f x %.2f um is not 3:2 with the long edges north and south" $die_width $die_height]
+if {abs($die_width - $::env(DIE_WIDTH)) > 1e-6 || abs($die_height - $::env(DIE_HEIGHT)) > 1e-6} {
+  fail [format "die %.3f x %.3f um, the fixed outline is %s x %s um" $die_width $die_height $::env(DIE_WIDTH) $::env(DIE_HEIGHT)]
 }
 
 # Macros: grid, halo keep-out, orientation and place
@@ -91,6 +91,27 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   if {$x % $grid != 0 || $y % $grid != 0 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
     fail "macro [$inst getName] is not fixed on the manufacturing grid"
+  }
+  # Pins on M4 tracks (0.048 um in y) with M3 and M5 tracks across their west end (0.144 um in x)
+  set box [$inst getBBox]
+  set off_grid {}
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        set pin_dx [expr {[$inst getOrient] eq "MY" ? [[$inst getMaster] getWidth] - [$shape xMax] : [$shape xMin]}]
+        set pin_x [expr {[$box xMin] + $pin_dx}]
+        set pin_y [expr {$y + ([$shape yMin] + [$shape yMax]) / 2 - round(0.012 * $dbu)}]
+        if {$pin_x % round(0.144 * $dbu) != 0 || $pin_y % round(0.048 * $dbu) != 0} {
+          lappend off_grid [$mterm getName]
+        }
+      }
+    }
+  }
+  if {[llength $off_grid] > 0} {
+    fail "macro [$inst getName] has [llength $off_grid] pins off the track grid, first [lindex $off_grid 0]"
   }
   switch $master {
     fakeram_256x128 { lappend banks [list [$inst getName] $inst] }
@@ -113,7 +134,8 @@ foreach entry [lsort -dictionary -index 0 $banks] {
   if {[$box yMin] != [$core yMin]} {
     fail "bank [$bank getName] is not on the south edge of the core"
   }
-  if {$index == 0 && [$box xMin] != [$core xMin]} {
+  # Macros move by less than one pin grid step (0.144 um) to put their pins on tracks
+  if {$index == 0 && ([$box xMin] < [$core xMin] || [$box xMin] - [$core xMin] >= round(0.144 * $dbu))} {
     fail "bank row does not start at the west edge of the core"
   }
   if {$index % 2 == 1} {
@@ -127,7 +149,7 @@ foreach entry [lsort -dictionary -index 0 $banks] {
 }
 foreach store $stores {
   set box [$store getBBox]
-  if {[$store getOrient] ne "R0" || [$box xMax] != [$core xMax]} {
+  if {[$store getOrient] ne "R0" || [$box xMax] > [$core xMax] || [$core xMax] - [$box xMax] >= round(0.144 * $dbu)} {
     fail "row store [$store getName] is not flush east with its pins facing west"
   }
 }
@@ -260,7 +282,7 @@ foreach inst [$block getInsts] {
 }
 set stitched 0
 for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
-  set bterm [$block findBTerm "scan_in\\\[$index\\\]"]
+  set bterm [$block findBTerm "scan_in\[$index\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
     fail "scan_in\[$index\] is missing"
     continue

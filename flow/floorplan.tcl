@@ -30,8 +30,8 @@ proc macros_of {master} {
   return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
 }
 
-# CORE SIZE
-# The core holds the synthesized standard cells and the macros at the target utilization.
+# AREAS
+# Reported against the fixed core below.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -43,8 +43,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
 
 set banks [macros_of fakeram_256x128]
 set row_stores [macros_of fakeram_256x64]
@@ -68,26 +66,28 @@ set min_row $::env(MIN_ROW_LENGTH)
 set pair_width [expr {2 * $bank_width + $channel}]
 set bank_row_length [expr {4 * $pair_width}]
 
-# Die at 3:2 with the long edges north and south; the core sits one margin inside
+# OUTLINE
+# The die is a fixed figure of the specification (251.10 x 167.40 um, the frozen
+# netlist at 54% of the core), so that no flow change can move it. The core sits
+# one margin inside, on whole rows (0.27 um) and sites (0.054 um).
 set margin $::env(CORE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set die_height [expr {(2 * $margin * (1 + $aspect) + sqrt(pow(2 * $margin * (1 + $aspect), 2) - 4 * $aspect * (4 * $margin * $margin - $core_target))) / (2 * $aspect)}]
-
-# The gap between bank row and row store must hold full rows, else the die grows
-set min_core_width [expr {$bank_row_length + $store_width + $min_row + 2 * $halo}]
-set min_die_height [expr {($min_core_width + 2 * $margin) / $aspect}]
-if {$die_height < $min_die_height} {
-  utl::warn FLW 2 "die grown from [format %.1f $die_height] um to [format %.1f $min_die_height] um high to keep rows beside the row store"
-  set die_height $min_die_height
-}
-
-# Snap to rows (0.27 um) and sites (0.054 um)
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
 set row_height 0.27
 set site_width 0.054
-set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round((($core_height + 2 * $margin) * $aspect - 2 * $margin) / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+foreach {figure step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($figure / $step - round($figure / $step)) > 1e-6} {
+    utl::error FLW 2 "core figure $figure um is not a whole number of $step um steps"
+  }
+}
+
+# The gap between bank row and row store must hold full rows
+set min_core_width [expr {$bank_row_length + $store_width + $min_row + 2 * $halo}]
+if {$core_width < $min_core_width} {
+  utl::error FLW 3 "core is [format %.2f $core_width] um wide, the macros and rows beside the row store need [format %.2f $min_core_width] um"
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -101,22 +101,66 @@ set core_ux [microns [$core xMax]]
 set core_uy [microns [$core yMax]]
 
 # MACROS
+# Every macro pin lies on the west edge of its macro (the east edge when the
+# macro is mirrored) on M4. Macro origins are a multiple of 0.048 um in y, so
+# that each pin lies on an M4 track, and the pin's west end is a multiple of
+# 0.144 um in x, so that an M3 track (0.009 um) and an M5 track (0.012 um)
+# cross it. Off that grid the router reached some pins only by short M4 jogs,
+# and left spacing markers beside them.
+set pin_grid 0.144
+proc pin_offset {inst orient} {
+  # x of the pin's west end from the macro's west edge
+  set master [$inst getMaster]
+  set pin_width 0.0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_width [expr {max($pin_width, [microns [$box xMax]] - [microns [$box xMin]])}]
+      }
+    }
+  }
+  if {$orient eq "MY"} {
+    return [expr {[microns [$master getWidth]] - $pin_width}]
+  }
+  return 0.0
+}
+# Smallest x at or east of x (or at or west of it, with down) whose pin end is on the grid
+proc snap_macro_x {inst orient x {direction up}} {
+  set pin [expr {$x + [pin_offset $inst $orient]}]
+  set steps [expr {$pin / $::pin_grid}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [expr {round(($steps * $::pin_grid - [pin_offset $inst $orient]) * 1000) / 1000.0}]
+}
+
 # Reorder banks stand in one row on the south edge from the west edge, in pairs
 # that face each other across a pin channel. Pins are on the macro's west edge,
-# so the west bank of a pair is mirrored.
+# so the west bank of a pair is mirrored. Each bank stands at or east of its
+# planned place and of its west neighbour.
 set index 0
+set next_x $core_lx
 foreach bank $banks {
   set pair_x [expr {$core_lx + ($index / 2) * $pair_width}]
   if {$index % 2 == 0} {
-    place_macro -macro_name [$bank getName] -location [list $pair_x $core_ly] -orientation MY
+    set orient MY
+    set x [expr {max($pair_x, $next_x)}]
   } else {
-    place_macro -macro_name [$bank getName] -location [list [expr {$pair_x + $bank_width + $channel}] $core_ly] -orientation R0
+    set orient R0
+    set x [expr {max($pair_x + $bank_width + $channel, $next_x + $channel)}]
   }
+  set x [snap_macro_x $bank $orient $x]
+  place_macro -macro_name [$bank getName] -location [list $x $core_ly] -orientation $orient
+  set next_x [expr {$x + $bank_width}]
   incr index
+}
+if {$next_x > $core_ux - $store_width - $min_row - 2 * $halo} {
+  utl::error FLW 4 "bank row ends at [format %.3f $next_x] um, too near the row store"
 }
 
 # Row stores stacked in the south-east corner, pins facing west
-set store_x [expr {$core_ux - $store_width}]
+set store_x [snap_macro_x [lindex $row_stores 0] R0 [expr {$core_ux - $store_width}] down]
 set store_y $core_ly
 foreach store $row_stores {
   place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
@@ -138,9 +182,9 @@ foreach bank $banks {
 set box [$nearest getBBox]
 set desc_orient [$nearest getOrient]
 if {$desc_orient eq "MY"} {
-  set desc_x [expr {[microns [$box xMax]] - $desc_width}]
+  set desc_x [snap_macro_x [lindex $descriptors 0] MY [expr {[microns [$box xMax]] - $desc_width}] down]
 } else {
-  set desc_x [microns [$box xMin]]
+  set desc_x [snap_macro_x [lindex $descriptors 0] R0 [microns [$box xMin]] up]
 }
 set desc_y [microns [$box yMax]]
 foreach desc $descriptors {

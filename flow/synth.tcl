@@ -34,6 +34,13 @@ setattr -unset init
 hierarchy -check -top $top
 yosys proc
 
+# REGISTER ARRAYS
+# Arrays are mapped to registers here, one register per element and never
+# widened: left to the generic script, ports that write neighbouring elements
+# merge into wide words (the eight bank row registers became two 32-bit
+# words), and a netlist register name then meant another element of the RTL.
+memory -nowiden
+
 # SYNCHRONIZERS
 # Their flops stay out of the scan chains, so they are marked before flattening.
 setattr -set scan_exclude 1 {sync_2ff$*/t:$*dff*} {reset_sync$*/t:$*dff*}
@@ -121,8 +128,6 @@ close $units
 # FLAT NETLIST
 setattr -mod -unset keep_hierarchy *
 flatten
-opt_clean -purge
-splitnets -ports
 opt_clean -purge
 
 tee -q -o $out/reports/synth_stat.txt stat {*}$stat_libs

@@ -91,3 +91,7 @@ min = 4.5
 [[goal]]
 figure = "bench_conceal_latency_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 42035
