@@ -140,3 +140,91 @@ counters on the always-on branch, the concealment edge rules).
 Left to the design, because the plan does not decide them: the descriptor layout,
 the number of cycles of the due search, the APB register map and the minimum
 reset lengths. They are set in the specification and the Interface document.
+
+Clock structure review
+----------------------
+
+The clock structure of the specification (modes and clock structure) changed
+after run route-1: cluster buffers, leaf and branch balancing, SLVT root and
+tree cells, and padded scan clock legs. It was reviewed the same way, against
+the requirements and that section alone. The rows and what was done:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 38 9 29 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 16
+     - Port registers on ``clk_aon`` can fall outside the port-register window
+       (44.4 ps around the clock's mean) when the always-on branch is balanced
+       by its own mean, because its ungated registers arrive one gate early.
+     - high
+     - The always-on branch is balanced at the mean of its port registers, not
+       at the branch mean.
+     - sign-off ``clocks:port_skew`` at SS, TT and FF, run route-2
+   * - 17
+     - The 350 ps insertion limit has no segment budget. Leg, root cells, four
+       to five tree levels and a leaf cell add up to 310 to 370 ps at SS.
+     - medium
+     - Root cells, tree buffers, gate clones, cluster and macro buffers are
+       SLVT, and insertion is reported per branch in the clock tree table of
+       the run record.
+     - own clock tree check at SS, TT and FF, run route-2
+   * - 18
+     - Cluster buffers and clone sizes set after the tree builder break its
+       balance: a small clone and a full cluster on one leaf differ by about
+       14 ps at SS, and a leaf that loses its register pins speeds up.
+     - medium
+     - Clones are split by span (20 um) as well as by count and are at least
+       ``ICGx2``. A leaf balance step pads early leaf nets after all leaf cells
+       are in place, measured at the registers.
+     - own clock tree check, run route-2
+   * - 19
+     - A ``BUFx6f`` on a 25 fF SRAM clock pin takes 47 ps at SS, so the SRAM
+       clocks late and its 50 ps input hold needs more delay cells.
+     - medium
+     - The SRAM clock buffer is a ``BUFx12``. SRAM input hold is met by delay
+       cells as the hold budget plans.
+     - sign-off hold at FF, own hold-buffer check, run route-2
+   * - 20
+     - Padding set at SS does not hold at FF, since wire delay does not scale
+       with the cells.
+     - medium
+     - Not changed. Skew and branch means are judged at SS, TT and FF.
+     - own clock tree check at FF, run route-2
+   * - 21
+     - Paths between branches share only the leg and the mux, so OCV on the
+       unshared clock path costs 16 to 26 ps of hold.
+     - medium
+     - Hold is repaired at SS and FF in the flow, with the derates on.
+     - sign-off hold, run route-2
+   * - 22
+     - The register-enable gates from synthesis have ``SE`` tied low, so their
+       registers would not shift.
+     - high
+     - No fault: the scan stage joins every gate's ``SE`` to ``scan_en``.
+     - own scan shift check, run route-2
+   * - 23
+     - In shift the MAC and APB legs padded to the core tree's mean can still
+       miss the latest domain, and the scan clock legs differ in length.
+     - medium
+     - Every leg, the core's too, is padded to the latest domain's mean. What is
+       left is repaired with delay cells.
+     - sign-off hold in shift, run route-2
+   * - 24
+     - ``clk_cnc`` wakes two edges after a coefficient is taken, so the first
+       word could be lost.
+     - high
+     - No fault: the always-on index stage holds the word until the gate has
+       opened, and busy includes the taken beat.
+     - bench runs ``conceal`` and ``workload``
+   * - 25
+     - Extra clock cells on the always-on branch and the MAC trees add idle
+       power against the 15% limit.
+     - medium
+     - No cluster buffers on the always-on branch or the MAC and APB trees.
+     - own idle power check, run route-2

@@ -877,7 +877,7 @@ mux sit one always-on branch and two gated branches:
      - concealment pipeline and row store
      - ``conceal`` busy, reset hold
 
-Each gate is an ``ICGx1_ASAP7_75t_R`` with ``SE`` = ``scan_en``, and its enable is
+Each gate is an ``ICGx1_ASAP7_75t_R`` in the RTL (``ICGx4_ASAP7_75t_SL`` after the clock tree stage) with ``SE`` = ``scan_en``, and its enable is
 registered on ``clk_aon``. With all streams unsubscribed, the FIFOs stay empty
 because the parsers forward nothing, so ``clk_pkt`` stops, and the parsers' own
 registers do not load. Finer gates come from register enables in synthesis.
@@ -887,8 +887,8 @@ branch means, and the skew across all of them is held to the 80 ps limit. The
 port registers sit on ``clk_aon`` because the port-register clock limit is 5% of
 the period (44 ps) around the mean.
 
-In shift, ``scan_clk`` reaches the four domain muxes through a balanced trunk, and
-the four trees are built to the same insertion delay (target 280 ps, limit 350).
+In shift, ``scan_clk`` reaches the four domain muxes through legs padded to the
+core tree's insertion delay (limit 350 ps).
 That keeps chain hops and the functional crossings, which become timed paths in
 shift, within the hold margin without long delay chains. Chains never cross a
 clock tree, so no lock-up latch is needed.
@@ -900,19 +900,34 @@ The flow builds the trees in this order:
 
 * The core mux, both root gates and a root buffer for ``clk_aon`` stand together
   at the centroid of the core clock's sinks, so the three branches start at one
-  point.
+  point. These few root cells are SLVT (``AO22x2``, ``ICGx4`` and ``BUFx16f``),
+  and every other clock cell is LVT.
 * Every register-enable gate from synthesis drives its registers directly,
   with no tree of its own. A gate with more than 16 sinks is cloned, and each
-  clone takes the sinks of one region.
+  clone takes the sinks of one region. The clone is sized by its sink count
+  (``ICGx1`` to ``ICGx4``).
 * The tree builder builds one tree below each branch root and below the MAC
-  and APB muxes, and the SRAM clock pins then join the nearest leaf net of
-  their branch.
+  and APB muxes. Its sinks are the registers, the gate clones and nothing else.
+* Every register left on a leaf net of those trees is moved behind a cluster
+  buffer (``BUFx4f``, at most 16 registers, by place), so every register is
+  exactly one cell below the tree. From 4 to 16 loads a ``BUFx4f`` is within 3 ps
+  of the sized gate clone at SS, TT and FF, so the balance that the tree builder
+  reaches at the gate and buffer inputs holds at the registers.
+* Each SRAM clock pin gets a ``BUFx6f`` of its own beside the pin, fed from the
+  nearest leaf net of its branch, so the macros sit at the same depth as the
+  registers and no leaf net carries a 25 fF macro pin.
+* The shallower core branches are delayed at their root, right after the root
+  gate or root buffer, by ``BUFx12`` stages until each branch's mean register
+  arrival at SS is within half a stage of the deepest branch.
+* In shift, the ``scan_clk`` leg into each MAC and APB mux gets a chain of
+  ``BUFx4f`` beside the mux until that domain's mean arrival at SS is within
+  half a stage of the core tree's. The functional clocks do not pass through
+  these buffers, so functional insertion is unchanged. What is left of shift
+  hold along the chains and across the domains is repaired with delay cells.
 
-The four trees are not padded to one insertion delay. Shift hold between them
-and along the chains is repaired with delay cells. As built, the MAC and APB
-trees meet the 350 ps limit, but the core tree does not: about 430 ps mean and
-500 ps at the latest sink at SS, with registers under a gate clone one gate
-later than those on the branch tree. The run records give the figures.
+Insertion delay and skew are counted from the clock port at the register and
+SRAM clock pins, with the late rising arrival, without the OCV derates. The
+run records give the figures.
 
 Scan
 ----

@@ -142,6 +142,8 @@ proc clock_pin_latency {pin clock} {
   return $found
 }
 
+source flow/clock_arrival.tcl
+
 proc mean {values} {
   return [expr {[tcl::mathop::+ 0.0 {*}$values] / max(1, [llength $values])}]
 }
