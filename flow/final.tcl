@@ -1,6 +1,6 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_stage_mode detail_route func
+load_stage_mode eco func
 
 # FILL
 filler_placement $::env(FILL_CELLS)

@@ -18,8 +18,9 @@ SYNTH_DONT_USE   := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQ*_ASAP7* SDF*_A
 CLOCK_GATE_MIN   ?= 4
 
 # FLOORPLAN
-CORE_UTILIZATION ?= 54
-DIE_ASPECT       := 1.5
+DIE_WIDTH        := 251.10
+DIE_HEIGHT       := 167.40
+MAX_UTILIZATION  := 58
 CORE_MARGIN      := 2.16
 MACRO_HALO       := 2.0
 BANK_CHANNEL     := 18.0
@@ -30,15 +31,28 @@ MAX_ROUTING_LAYER := M7
 # PLACEMENT
 PLACE_DENSITY    ?= 0.62
 SCAN_CHAINS      := 16
+PORT_BUFFER      := BUFx2_ASAP7_75t_R
 
 # CLOCK TREE AND REPAIR
-CTS_BUFFER          ?= BUFx12_ASAP7_75t_L
-CTS_BRANCH_BUFFER   ?= BUFx16f_ASAP7_75t_L
-CTS_ROOT_GATE       ?= ICGx4_ASAP7_75t_L
+CTS_VT              ?= SL
+CTS_BUFFER          ?= BUFx12_ASAP7_75t_$(CTS_VT)
+CTS_ROOT_MUX        ?= AO22x2_ASAP7_75t_$(CTS_VT)
+CTS_ROOT_GATE       ?= ICGx4_ASAP7_75t_$(CTS_VT)
+CTS_BRANCH_BUFFER   ?= BUFx16f_ASAP7_75t_$(CTS_VT)
 CTS_GATE_SINKS      ?= 16
+CTS_GATE_SPAN       ?= 20
+CTS_CLUSTER_BUFFER  ?= BUFx4f_ASAP7_75t_$(CTS_VT)
+CTS_MACRO_BUFFER    ?= BUFx12_ASAP7_75t_$(CTS_VT)
+CTS_LEAF_PAD        ?= BUFx4f_ASAP7_75t_L
+CTS_LEAF_WINDOW_PS  ?= 24
+CTS_LEAF_ROUNDS     ?= 3
+CTS_PAD_BUFFER      ?= BUFx12_ASAP7_75t_L
+CTS_PAD_STEP_PS     ?= 16
+SCAN_PAD_BUFFER     ?= BUFx4f_ASAP7_75t_L
 CTS_BUFFER_DISTANCE ?= 60
 SETUP_MARGIN_PS  ?= 0
 HOLD_MARGIN_PS   ?= 10
+ECO_HOLD_MARGIN_PS ?= 4
 
 # ROUTING
 ROUTE_ADJUSTMENT ?= 0.25
@@ -46,9 +60,9 @@ FILL_CELLS       := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 
 export FLOW_OUT PLATFORM_DIR NUM_THREADS DESIGN_TOP RTL_FILES
 export ABC_DELAY_PS SYNTH_VT SYNTH_DONT_USE CLOCK_GATE_MIN
-export CORE_UTILIZATION DIE_ASPECT CORE_MARGIN MACRO_HALO BANK_CHANNEL MIN_ROW_LENGTH
-export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS
-export CTS_BUFFER CTS_BRANCH_BUFFER CTS_ROOT_GATE CTS_GATE_SINKS CTS_BUFFER_DISTANCE SETUP_MARGIN_PS HOLD_MARGIN_PS ROUTE_ADJUSTMENT FILL_CELLS
+export DIE_WIDTH DIE_HEIGHT MAX_UTILIZATION CORE_MARGIN MACRO_HALO BANK_CHANNEL MIN_ROW_LENGTH
+export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS PORT_BUFFER
+export CTS_VT CTS_BUFFER CTS_ROOT_MUX CTS_BRANCH_BUFFER CTS_ROOT_GATE CTS_GATE_SINKS CTS_GATE_SPAN CTS_CLUSTER_BUFFER CTS_LEAF_PAD CTS_LEAF_WINDOW_PS CTS_LEAF_ROUNDS CTS_MACRO_BUFFER CTS_PAD_BUFFER CTS_PAD_STEP_PS SCAN_PAD_BUFFER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS ROUTE_ADJUSTMENT FILL_CELLS
 
 FLOW_SDC   := constraints/func.sdc
 PLACED_ODB := $(FLOW_OUT)/detail_place.odb
@@ -90,11 +104,11 @@ define run_stage
 endef
 
 $(eval $(call stage_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
-$(eval $(call stage_stamp,floorplan,$(FLOW_OUT)/synth.v flow/setup.tcl flow/floorplan.tcl,$(CORE_UTILIZATION) $(DIE_ASPECT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(MIN_ROW_LENGTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,floorplan,$(FLOW_OUT)/synth.v flow/setup.tcl flow/floorplan.tcl,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(MIN_ROW_LENGTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stage_stamp,pdn,$(FLOW_OUT)/floorplan.odb flow/setup.tcl flow/pdn.tcl,))
 $(eval $(call stage_stamp,scan,$(FLOW_OUT)/pdn.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/scan.tcl,))
 $(eval $(call stage_stamp,global_place,$(FLOW_OUT)/scan.odb flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY)))
-$(eval $(call stage_stamp,chains,$(FLOW_OUT)/global_place.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/chains.tcl $(FLOW_SDC),$(SCAN_CHAINS)))
+$(eval $(call stage_stamp,chains,$(FLOW_OUT)/global_place.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/chains.tcl $(FLOW_SDC),$(SCAN_CHAINS) $(PORT_BUFFER)))
 $(eval $(call stage_stamp,detail_place,$(FLOW_OUT)/chains.odb flow/setup.tcl flow/detail_place.tcl $(FLOW_SDC),))
 
 # STAGES
@@ -137,24 +151,26 @@ $(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts cts_shift cts_repair global_route detail_route final route
+.PHONY: cts cts_shift cts_repair global_route detail_route eco final route
 cts:          $(FLOW_OUT)/cts.odb
 cts_shift:    $(FLOW_OUT)/cts_shift.odb
 cts_repair:   $(FLOW_OUT)/cts_repair.odb
 global_route: $(FLOW_OUT)/global_route.odb
 detail_route: $(FLOW_OUT)/detail_route.odb
+eco:          $(FLOW_OUT)/eco.odb
 route:        detail_route
 final:        $(FLOW_OUT)/final.gds
 
 SHIFT_SDC  := constraints/shift.sdc
 PYTHON_EXE ?= python3
 
-$(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_BUFFER) $(CTS_BRANCH_BUFFER) $(CTS_ROOT_GATE) $(CTS_GATE_SINKS) $(CTS_BUFFER_DISTANCE)))
-$(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(HOLD_MARGIN_PS)))
+$(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_VT) $(CTS_BUFFER) $(CTS_ROOT_MUX) $(CTS_BRANCH_BUFFER) $(CTS_ROOT_GATE) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_CLUSTER_BUFFER) $(CTS_LEAF_PAD) $(CTS_LEAF_WINDOW_PS) $(CTS_LEAF_ROUNDS) $(CTS_MACRO_BUFFER) $(CTS_PAD_BUFFER) $(CTS_PAD_STEP_PS) $(CTS_BUFFER_DISTANCE)))
+$(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(SCAN_PAD_BUFFER) $(HOLD_MARGIN_PS)))
 $(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
 $(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
 $(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stage_stamp,final,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
+$(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,final,$(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
 	$(call run_stage,cts,$(OPENROAD) flow/cts.tcl)
@@ -170,6 +186,9 @@ $(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/global_route.stamp
 
 $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
+	$(call run_stage,eco,flow/eco.sh)
 
 # The final stage writes the database, DEF and netlist, then streams the GDS.
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Timing ECO on the routed database, one mode per session: a session with both
+# modes' constraints loaded cannot repair them, so each pass repairs func, then
+# shift, routes the changed nets, and times both modes again.
+set -euo pipefail
+
+out=$FLOW_OUT
+openroad="openroad -no_init -no_splash -threads $NUM_THREADS -exit"
+report=$out/reports/eco.txt
+work=$out/eco
+rm -rf "$work"
+mkdir -p "$work" "$out/reports"
+: > "$report"
+
+slacks() {
+  # worst of both scenes and both modes, setup and hold
+  python3 - "$report" "$1" <<'PY'
+import re, sys
+lines = [l for l in open(sys.argv[1]) if l.split()[1:2] == [sys.argv[2]]]
+if len(lines) != 2:
+    sys.exit(f"eco: expected 2 lines for {sys.argv[2]}, found {len(lines)}")
+values = [float(v) for l in lines for v in re.findall(r"(?:setup|hold)\s+(-?[0-9.]+)", l)]
+if len(values) != 8:
+    sys.exit(f"eco: unparsed slack line in {sys.argv[1]}")
+print(min(values))
+PY
+}
+
+time_both() {
+  local db=$1 label=$2
+  for mode in func shift; do
+    ECO_MODE=$mode ECO_INPUT=$db ECO_OUTPUT= ECO_REPORT=$work/$label.txt \
+      $openroad flow/eco.tcl > "$work/$label.$mode.log" 2>&1
+  done
+  sed "s/before/$label/" "$work/$label.txt" >> "$report"
+}
+
+current=$out/detail_route.odb
+time_both "$current" pass0
+worst=$(slacks pass0)
+echo "eco: pass 0 worst slack $worst ps"
+
+for pass in 1 2 3; do
+  if python3 -c "import sys; sys.exit(0 if float('$worst') >= 0 else 1)"; then
+    break
+  fi
+  ECO_MODE=func ECO_INPUT=$current ECO_OUTPUT=$work/pass$pass.func.odb ECO_REPORT=$report \
+    $openroad flow/eco.tcl > "$work/pass$pass.func.log" 2>&1
+  ECO_MODE=shift ECO_INPUT=$work/pass$pass.func.odb ECO_OUTPUT=$work/pass$pass.shift.odb ECO_REPORT=$report \
+    $openroad flow/eco.tcl > "$work/pass$pass.shift.log" 2>&1
+  ECO_INPUT=$work/pass$pass.shift.odb ECO_OUTPUT=$work/pass$pass.odb ECO_DRC=$out/reports/eco_drc.rpt \
+    $openroad flow/eco_route.tcl > "$work/pass$pass.route.log" 2>&1
+  time_both "$work/pass$pass.odb" pass$pass
+  gained=$(slacks pass$pass)
+  echo "eco: pass $pass worst slack $gained ps"
+  if python3 -c "import sys; sys.exit(0 if float('$gained') > float('$worst') else 1)"; then
+    current=$work/pass$pass.odb
+    worst=$gained
+  else
+    echo "eco: pass $pass gained nothing, kept the database before it" | tee -a "$report"
+    break
+  fi
+done
+
+echo "eco: kept $current, worst slack $worst ps" | tee -a "$report"
+cp "$current" "$out/eco.odb.tmp"
+mv "$out/eco.odb.tmp" "$out/eco.odb"
