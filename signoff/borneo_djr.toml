@@ -107,6 +107,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en and test_mode low"
 
+# PACKET BRANCH GATE
+# The design's bench with a check bound to the packet branch's gating cell.
+[[extra_bench]]
+top = "borneo_djr_tb"
+files = ["tb/borneo_djr_tb.sv", "tb/packet_gate_check.sv"]
+plusargs = ["+test=workload", "+test=idle", "+test=loss_reorder", "+test=copy_error", "+test=skew", "+test=lock", "+test=exhaust", "+test=reset_each", "+test=reset_all", "+test=apb", "+test=conceal", "+test=collide"]
+
 # COVERAGE EXCLUSIONS
 [[coverage.exclude]]
 module = "buffer_reader"
