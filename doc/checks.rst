@@ -119,10 +119,70 @@ counts SAIF time from zero, so ``window.py`` takes the time before the window ou
 of the duration and of each bit's time at 0. A bit that is high when the dump
 opens counts one extra transition, which overstates the activity slightly.
 OpenROAD then reads the SAIF under ``power_top/bench/dut/gates`` and runs
-``report_power`` at TT with the parasitics. Standard-cell power is the total
-without the macros and pads. The idle standard-cell power must be at most 15% of
-the workload's, at least 90% of the pins must be annotated in each run, and the
-idle window must see no ``m_pkt`` beat.
+``report_power`` at TT with the parasitics.
+
+The idle standard-cell power must be at most 15% of the workload's, and the idle
+window must see no ``m_pkt`` beat. In each run at least 90% of the pins and 90%
+of the nets with a load must be annotated. A net is annotated when one of its
+pins takes its activity from the SAIF, or from a clock definition (the clock
+ports and their first buffers). ``read_saif`` leaves out every net driven by an
+SRAM read data pin, so those nets count as unannotated and their load pins
+carry no internal power in either run. The report gives their number.
+
+Besides the verdict, the check writes ``report.rst`` in its output folder, with
+the same figures in ``result.json``. It gives the database, the parasitics and
+the corner, the window and annotation of each run, and each run's standard-cell
+power in four parts, each with its share:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 54
+
+   * - part
+     - from ``report_power``
+     - contains
+   * - clock tree
+     - Clock, internal and switching
+     - cells whose outputs are all in the clock network (tree buffers and
+       inverters, the tree builder's dummy loads, clock gates, root muxes) and
+       the switching of the clock nets they drive, register clock pins included
+   * - registers
+     - Sequential, internal and switching
+     - flip-flops, with the internal power of their clock pins
+   * - combinational logic
+     - Combinational, internal and switching
+     - every other standard cell, hold buffers and tie cells included
+   * - leakage
+     - leakage of the three groups
+     -
+
+Standard-cell power is the sum of the three groups. The Total row of
+``report_power`` is summed apart and differs from the groups by a few parts in
+10,000, so it only has to agree within 0.1%. The Macro group (the SRAMs) is
+reported apart and not counted, and the Pad group is empty. Taps, fillers and
+decaps have no outputs, so ``report_power`` puts them in the Clock group, with
+no power. ``power.tcl`` sorts every instance by the same rules and sums its
+``instance_power`` per group and kind of cell. Those sums must agree with each
+group within 0.1%, so that the report's table of group contents describes the
+grouping that was measured.
+
+The check also names the clock gates that stay open in the idle run. It walks
+each functional clock from its port through the clock network and gives every
+clock gate its branch: ``clk_pkt`` and ``clk_cnc`` below the root gates
+``u_clock_reset.u_gate_pkt`` and ``u_clock_reset.u_gate_cnc``, ``clk_aon`` for
+the rest of the core tree, and the MAC and APB clocks. For each root gate the
+report gives the share of clock edges that pass it (the toggle rate of GCLK
+over that of CLK) in both runs. Register-enable gates count as open when their
+GCLK toggles in the window, by branch and by the unit of their registers, with
+the reason from the specification (clock structure) why each branch runs.
+
+Every file that the judgement reads must parse whole. The power report must
+hold exactly the groups Sequential, Combinational, Clock, Macro, Pad and Total,
+each with internal, switching, leakage and total figures that add up. The
+detail from ``power.tcl`` must hold only known lines, name at least one root
+gate and end with its end line. A missing file, group or line, a figure that is
+not a number, a missing annotation line from ``read_saif``, no annotated pin, or
+gate activity that does not come from the SAIF ends in ``CHECK FAIL``.
 
 Utilization
 -----------

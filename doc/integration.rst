@@ -1,12 +1,168 @@
 Integration notes
 =================
 
-``borneo_djr`` is a flat hard block: the JPEG XS de-jitter and loss-concealment
+``borneo_djr`` is a flat hard block, the JPEG XS de-jitter and loss-concealment
 unit of the receiver. It sits between the two 25GbE MAC receive paths on the west
 and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
-time and scan on the north edge. These notes give what the chip needs to place,
-clock, reset, power and time it. The port-level rules are in the Interface
-document.
+time and scan on the north edge. The port-level rules are in the Interface
+document and the design behind them in the specification.
+
+Each measured figure below names its run. Run route-1 is the first database
+taken to GDS (RTL of commit 25925da), and its run record holds the report lines
+behind it. A cell that names the next routed run has no committed figure yet.
+
+Outline and pins
+----------------
+
+The die is 251.10 x 167.40 um with the long edges north and south, and the core
+sits 2.16 um inside it. The eight reorder banks and the two row-store macros fill
+the south side of the core, so the south edge has no pins. Pins on the west and
+east edges are on M4 (0.084 x 0.024 um), pins on the north edge on M5 (0.024 x
+0.084 um), at least two tracks apart. ``clk_core`` and ``rst_core_n`` are longer
+M5 pins (0.024 x 0.24 um) at the middle of the north edge, 0.96 um apart.
+
+The floorplan gives each group a region of its edge, and the pin placer packs the
+group inside it. West and east regions split the logic strip above the bank row
+(y = 88.16 to 165.24 um) in two halves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 34 22 28
+
+   * - edge
+     - layer
+     - ports
+     - region (um)
+     - placed in route-1 (um)
+   * - west
+     - M4
+     - ``rx_clk_a``, ``rx_rst_a_n``, ``s_axis_a_*``
+     - y 126.70 to 165.24
+     - y 131.29 to 138.59
+   * - west
+     - M4
+     - ``rx_clk_b``, ``rx_rst_b_n``, ``s_axis_b_*``
+     - y 88.16 to 126.70
+     - y 92.80 to 100.09
+   * - east
+     - M4
+     - ``m_pkt_*``
+     - y 126.70 to 165.24
+     - y 126.78 to 141.18
+   * - east
+     - M4
+     - ``s_coef_*``, ``m_coef_*``
+     - y 88.16 to 126.70
+     - y 88.19 to 102.20
+   * - north
+     - M5
+     - ``pclk``, ``presetn``, ``apb_*``
+     - x 20.09 to 95.42
+     - x 87.52 to 95.39
+   * - north
+     - M5
+     - ``ptp_time_ns[23:0]``
+     - x 97.93 to 123.55
+     - x 121.31 to 123.52
+   * - north
+     - M5
+     - ``clk_core``, ``rst_core_n``
+     - x 125.05 and 126.01
+     - x 125.05 and 126.01
+   * - north
+     - M5
+     - ``ptp_time_ns[47:24]``
+     - x 127.55 to 153.17
+     - x 141.66 to 143.87
+   * - north
+     - M5
+     - ``scan_clk``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - x 155.68 to 231.01
+     - x 156.64 to 159.90
+
+Signals are routed on M2 to M7 and the supply pins are on M8, so the chip may
+route over the block only above M8.
+
+Power grid
+----------
+
+The block has one supply (``VDD``, ``VSS``) and no power switches or retention.
+Its supply pins are horizontal M8 straps, which the chip grid lands on. Inside,
+M7 straps, an M5 and M6 mesh, and M1 and M2 rails feed the cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 12 12 12
+
+   * - layer
+     - use
+     - width (um)
+     - spacing (um)
+     - pitch (um)
+     - offset (um)
+   * - M1, M2
+     - rails on every row boundary
+     - 0.018
+     -
+     -
+     -
+   * - M5
+     - mesh, vertical
+     - 0.12
+     - 0.072
+     - 5.4
+     - 0.3
+   * - M6
+     - mesh, horizontal
+     - 0.288
+     - 0.096
+     - 5.4
+     - 0.513
+   * - M7
+     - straps, vertical
+     - 0.544
+     - 0.48
+     - 10.8
+     - 2.0
+   * - M8
+     - straps, horizontal, block supply pins
+     - 1.6
+     - 2.0
+     - 21.6
+     - 4.0
+
+The rails alternate between ``VDD`` and ``VSS`` from row to row, and each pitch
+of the M5 to M8 stripes holds one ``VDD`` and one ``VSS`` stripe. The M1 and M2
+rails are joined, and M2 connects to the M5 mesh, M5 to M6, M6 to M7 and M7 to
+M8. The vias between M6, M7 and M8 use a cut
+pitch of 0.078 um, because the default arrays break the cut spacing of V6 and
+V7. The SRAM supply rails run on M4 and are crossed by the M5 mesh, with a 2 um
+halo around every macro.
+
+In route-1 the block has 8 ``VDD`` and 8 ``VSS`` straps on M8, each across the
+core width (x = 2.16 to 248.94 um). ``VDD`` straps are centred at y = 9.76 + 21.6
+k um and ``VSS`` straps at y = 6.16 + 21.6 k um, for k = 0 to 7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - run
+   * - static IR drop, limit 3% per rail
+     - not measured yet
+     - next routed run (in route-1 the IR step did not run, because the power
+       step stopped on the split netlist ports)
+   * - idle standard-cell power at TT, limit 15% of full load
+     - 14.39% (1.888 mW against 13.125 mW)
+     - route-1
+
+The block is flat, so its IR limit of 3% per rail is taken whole at this level,
+measured from its M8 straps as ideal supplies. The macros count at full load
+(4 mW per reorder bank, 1 mW per other macro, 36 mW in all) and the cells at
+the workload's activity. Drops add across levels, so the chip's IR budget must
+be shared out between its own grid and the block's 3%.
 
 Clocks
 ------
@@ -50,39 +206,136 @@ Every crossing between these clocks is inside the block, through two-flop
 synchronizers or the Gray-coded ingress FIFOs, and carries its own constraints in
 the block's SDC (a maximum delay of one destination period with clock latency
 ignored, hold not checked). The chip must not add paths between the block's
-clocks.
-
-``ptp_time_ns`` must be synchronous to ``clk_core``, launched from a ``clk_core``
-register in the chip. The block uses bits [14:3] only.
+clocks. ``ptp_time_ns`` must be launched from a ``clk_core`` register in the
+chip. The block uses bits [14:3] only.
 
 The ``clk_core`` tree inside the block has an always-on branch and two gated
 branches that start together at the centroid of the core clock's sinks. The
-specification's limit is 350 ps of insertion delay. The MAC and APB trees meet
-it, and the core tree does not yet (about 430 ps mean at SS, see the run
-records). The chip sees one clock pin per domain and the insertion delay in the
-Liberty views.
+chip sees one clock pin per domain and the insertion delay in the Liberty
+models. The specification's limits are 350 ps of insertion delay and 80 ps of
+skew per domain.
+
+Insertion delay is the latest rising arrival at any sink, SRAM clock pins
+included, from the block's own clock tree check with extracted parasitics and
+without the OCV derates. That check times SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - clock
+     - SS
+     - FF
+   * - ``clk_core``
+     - 434.6 ps, over the limit (route-1)
+     - within 350 ps (route-1)
+   * - ``rx_clk_a``
+     - within 350 ps (route-1)
+     - within 350 ps (route-1)
+   * - ``rx_clk_b``
+     - within 350 ps (route-1)
+     - within 350 ps (route-1)
+   * - ``pclk``
+     - within 350 ps (route-1)
+     - within 350 ps (route-1)
+
+The route-1 record gives a figure only where the check missed its limit, so the
+next routed run will fill the cells that read "within 350 ps". In route-1 the
+``clk_core`` skew is 152.0 ps at SS and 93.9 ps at FF, and the MAC and APB
+clocks meet both limits. The flow's own clock report reads a lower
+core insertion on the same parasitics (319 ps at the latest sink at SS), and
+the two readings are not yet reconciled, so the check's figure stands. With
+placement parasitics, the MAC and APB trees reached 280 to 300 ps at SS in run
+cts-4.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the port registers. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every port is loaded with 5 fF. Every
+port is registered next to its pin, except ``m_pkt_tready``, which drives the
+``m_pkt`` output register enables directly.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 14 20 20
+
+   * - ports
+     - edge
+     - clock
+     - input delay, max / min (ps)
+     - output delay, max / min (ps)
+   * - ``s_axis_a_*``
+     - west
+     - ``rx_clk_a``
+     - 1,400 / 1,400
+     -
+   * - ``s_axis_b_*``
+     - west
+     - ``rx_clk_b``
+     - 1,400 / 1,400
+     -
+   * - ``m_pkt_tready``, ``s_coef_tdata``, ``s_coef_tvalid``, ``s_coef_tuser``
+     - east
+     - ``clk_core``
+     - 360 / 360
+     -
+   * - ``m_pkt_*`` outputs, ``s_coef_tready``, ``m_coef_*``
+     - east
+     - ``clk_core``
+     -
+     - 400 / 0
+   * - ``ptp_time_ns``
+     - north
+     - ``clk_core``
+     - 450 / 450
+     -
+   * - ``apb_*`` inputs
+     - north
+     - ``pclk``
+     - 4,000 / 4,000
+     -
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - north
+     - ``pclk``
+     -
+     - 4,500 / 0
+
+The minimum input delay equals the maximum, so an input must not change earlier
+than its stated delay after the clock edge. The output minimum of 0 ps allows the
+chip's capturing register no hold time beyond the clock edge. The reset pins have no budget. Each
+reaches its synchronizer within one period of its own clock and has no hold
+check.
+
+In functional mode each scan port is constrained to half a period of the clock
+of its chain (444 ps for chains 0 to 12, 1,280 ps for chains 13 and 14, 5,000 ps
+for chain 15). In shift mode the tester drives every input from 1 ns to 4 ns
+after the ``scan_clk`` edge and samples the outputs 4 ns after it.
 
 Resets
 ------
 
 The four reset pins are active low and asynchronous. Each is released through a
 two-flop synchronizer in its own domain, so the chip needs no synchronizer of its
-own, and the resets may be asserted and released in any order, alone or
-together.
+own. The resets may be asserted and released in any order, alone or together.
 
 * Every reset pin must be held low for at least 30.7 ns with the nominal clocks:
   at least 34 ``clk_core`` cycles, 12 ``rx_clk`` cycles and 3 ``pclk`` cycles.
 * Every clock must run during a reset. A domain whose clock is stopped is not
-  cleared.
+  cleared, and a FIFO side whose clock is stopped does not see the other side's
+  reset.
 * A domain accepts transfers from the third rising edge of its clock after its
   pin is released. ``s_coef_tready`` rises 4 cycles later than that, after the
   clock gate hold.
 * A reset of one MAC domain alone loses no packet that the other path delivers.
-  A reset of the core loses every packet it holds. A reset of ``presetn`` clears
-  the configuration, so every stream stops until software enables it again.
+  A reset of the core loses every packet it holds, without loss beats. A reset
+  of ``presetn`` clears the configuration, so every stream stops until software
+  enables it again.
 
 The decoder should be reset with the core, because a packet being sent on
-``m_pkt`` is cut short without ``tlast`` when the core is reset.
+``m_pkt`` is cut short without ``tlast`` when the core is reset. In shift mode
+the synchronizers are bypassed and the reset pins act directly and
+synchronously on ``scan_clk``.
 
 Modes and scan
 --------------
@@ -102,74 +355,110 @@ Modes and scan
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` drives every flip-flop, the reset synchronizers are bypassed
-       (the reset pins act directly), the clock gates are open and every SRAM
+     - ``scan_clk`` drives every flip-flop through the root clock muxes, the
+       reset synchronizers are bypassed, the clock gates are open and every SRAM
        chip enable is held low
 
-Full scan with 16 chains on ``scan_in[15:0]`` and ``scan_out[15:0]``: 13 on the
-``clk_core`` tree, one each on the MAC clocks and one on ``pclk``. Each chain
-stays within one clock tree, so there are no lock-up latches. The chains invert,
-because ``SDFHx1`` has only QN. The longest chains (MAC domains, 1,865
-flip-flops each at two streams) set the shift length; the core chains hold about
-1,040 and the APB chain 203. The chain order and
-lengths come with the netlist. The SRAMs are not tested through the chains.
-
-Ports and budgets
------------------
-
-The long edges face north and south. Budgets count from the mean clock arrival at
-the port registers, with a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
-each output. Every port is registered next to its pin, except ``m_pkt_tready``,
-which drives the ``m_pkt`` output register enables directly.
+The block has full scan with 16 chains on ``scan_in[15:0]`` and
+``scan_out[15:0]``, shifted at 100 MHz with ``test_mode`` and ``scan_en`` held
+at 1. Each chain stays within one clock tree, so there are no lock-up latches.
+Every hop through an ``SDFHx1`` inverts, because the cell has only QN, so a chain
+returns its pattern inverted when its count of inversions is odd. The lengths
+and inversions below come from the own scan shift check on the route-1
+database, which traced every chain and shifted 256 bits or more through it.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 14 14 26
+   :widths: 20 20 20 40
 
-   * - ports
-     - edge
-     - input delay
-     - output delay
-     - note
-   * - ``s_axis_a_*``, ``s_axis_b_*``
-     - west
-     - 1,400 ps
-     -
-     - the MACs are across the die
-   * - ``m_pkt_*``
-     - east
-     - 360 ps
-     - 400 ps
-     - ``m_pkt_tready`` is combinational into the block
-   * - ``s_coef_*``
-     - east
-     - 360 ps
-     - 400 ps
-     -
-   * - ``m_coef_*``
-     - east
-     -
-     - 400 ps
-     - no ready, the inverse DWT always takes a beat
-   * - ``ptp_time_ns``
-     - north
-     - 450 ps
-     -
-     -
-   * - ``apb_*``
-     - north
-     - 4.0 ns
-     - 4.5 ns
-     -
-   * - ``scan_*``, ``test_mode``
-     - north
-     -
-     -
-     - set in the shift constraints
+   * - chains
+     - clock tree
+     - flip-flops each
+     - pattern returned inverted
+   * - 0 to 12
+     - ``clk_core``
+     - 1,040 (1,041 on chains 3 and 9)
+     - chains 3 and 9
+   * - 13
+     - ``rx_clk_a``
+     - 1,865
+     - yes
+   * - 14
+     - ``rx_clk_b``
+     - 1,865
+     - yes
+   * - 15
+     - ``pclk``
+     - 203
+     - yes
 
-Clocks and resets enter beside their ports: ``clk_core`` and ``rst_core_n`` at the
-middle of the north edge, the MAC clocks and resets on the west edge, ``pclk`` and
-``presetn`` beside the APB pins.
+The MAC chains set the shift length (1,865 cycles, 18.7 us at 100 MHz). The
+reset synchronizers are not scanned, and the SRAMs are not tested through the
+chains. Only shift is a constrained test mode, so capture cycles (``test_mode``
+1, ``scan_en`` 0) are not timed at sign-off.
+
+Idle
+----
+
+The block is idle when every stream is disabled and its flush has ended, and no
+coefficients come back from the decoder. The links may stay busy with other
+traffic. Software reaches it as follows:
+
+* Clear ``CTRL.enable`` of every stream.
+* Wait until ``SSTAT[0]`` and ``SSTAT[1]`` read 0 for every stream. The core
+  discards the packets that it still holds without output.
+* Let the decoder return the coefficients of the packets already released.
+
+The parsers then match no stream, so they drop and count every packet and
+forward nothing, and the ingress FIFOs stay empty. The gate of the packet branch
+(``clk_pkt``) closes once no FIFO word waits, no stream is enabled or flushing
+and ``packet_control`` and ``packet_buffer`` are idle. The gate of the
+concealment branch (``clk_cnc``) closes once ``conceal`` is idle. Both enables
+are registered on the always-on branch, so each gate follows the work of its
+branch one cycle late.
+
+The always-on branch of ``clk_core`` (synchronizers, gate enables, busy flags,
+FIFO read sides, core counters, PTP and every core port register) and the MAC
+and APB trees keep running, because they have no root gate. The idle power
+check reports their share and names the register-enable gates that still open.
+The root gates are also held open during a core reset and for 4 cycles after it.
+
+Software and neighbours
+-----------------------
+
+* Write SSRC, PT and DELAY while the stream's enable is 0, then set the enable.
+  After clearing an enable, wait until ``SSTAT[0]`` reads 0 before changing the
+  configuration. ``SSTAT[1]`` shows a flush in progress.
+* Set ``DELAY`` from the largest playout delay for the stream's payload size in
+  the specification (at most 1,250 units, 10 us).
+* The decoder must send each band line as consecutive beats, begin with a first
+  precinct row after a reset or enable, keep every low-band row at least 4
+  beats long, and put a beat with no low band (or an idle cycle) before each
+  low-band row and between low-band beats of different streams.
+* The inverse DWT must take a beat on ``m_coef`` in every cycle, because the
+  port has no ready.
+
+Known limits of the function
+----------------------------
+
+* The block is built for two streams (``NUM_STREAMS`` = 2, read in CAPS).
+* Each stream has a window of 64 sequence numbers. Headers behind it or beyond
+  it are dropped and counted as late or ahead, and a stream relocks only after
+  64 headers in a row outside the window while it holds no packet.
+* The buffer holds 512 pages of 64 bytes and 128 packet descriptors. That is
+  10 us at 25 Gb/s for payloads of 179 to 1,460 bytes. Below 179 bytes the
+  descriptors bind, and one stream holds at most 64 packets.
+* Payloads over 1,460 bytes are dropped and counted as oversize.
+* A missing packet is declared lost only when a later complete packet of its
+  stream is due. There is no time-out, so a gap is not reported until a later
+  packet of that stream has arrived and is due.
+* Packets of different streams are not interleaved on ``m_pkt``.
+* Concealment rebuilds each low-band coefficient of a lost precinct as the floor
+  of the mean of the values above and to the left, and zeroes the high bands.
+  The row store keeps 256 low-band beats (1,024 coefficients) per stream. Beats
+  beyond that are handled as a first precinct row, with no row above.
+* Outside the decoder rules above, a write-back to the row store can be dropped
+  and that index keeps the older row's value. The latency stays 5 cycles.
 
 Hand-off views
 --------------
@@ -196,7 +485,7 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - netlist
      - Verilog, after routing, with the scan chains
    * - SPEF
-     - extracted parasitics per corner
+     - parasitics extracted from the routed database with the platform's rules
    * - reports
      - hold-buffer area per mode and corner, idle power against full load
 
@@ -207,35 +496,14 @@ timing, the block's Liberty arcs through those paths, and the SRAM part of the
 power. The macro abstracts are the kit's, so the block's DRC and LVS treat the
 macros as the kit does.
 
-Power
------
+Open at hand-off
+----------------
 
-The block's supply pins are the M8 straps, which the chip grid lands on. Inside,
-M7 straps, an M5 and M6 mesh, and M1 and M2 rails feed the cells, and M5 crosses
-the SRAMs' M4 rails. Signals are routed on M2 to M7, so the chip may route over
-the block only above M8.
+The block is not signed off. Every miss stands in the sign-off pending list with
+its figure. Those that concern the chip are:
 
-The block is flat, so its static IR limit of 3% per rail is taken whole at this
-level, measured from its M8 straps as ideal supplies, with the macros at full
-load (4 mW per reorder bank, 1 mW per other macro, 36 mW in all) and the cells
-at the workload's activity. Drops add across levels: the chip grid's drop from
-its bumps to these straps comes on top, so the chip's IR budget must be shared
-out between its own grid and the block's 3%.
-
-With all streams unsubscribed and the links busy with other traffic, the gated
-branches of ``clk_core`` stop and the parsers' registers do not load. The target
-is standard-cell power of at most 15% of full load, measured with activity from
-the idle run.
-
-Software and neighbours
------------------------
-
-* Write SSRC, PT and DELAY while the stream's enable is 0, then set the enable.
-  After clearing an enable, wait until ``SSTAT[0]`` reads 0 before changing the
-  configuration. ``SSTAT[1]`` shows a flush in progress.
-* Set ``DELAY`` from the largest playout delay for the stream's payload size in
-  the specification (at most 1,250 units, 10 us).
-* The decoder must send each band line as consecutive beats, begin with a first
-  precinct row after a reset or enable, keep every low-band row at least 4
-  beats long, and put a beat with no low band (or an idle cycle) before each
-  low-band row and between low-band beats of different streams.
+* ``clk_core`` insertion delay and skew over their limits, as above (route-1).
+* Port-register clock skew of ``clk_core`` at 80.0 ps at SS against a window of
+  44.4 ps, because the always-on branch is shallower than the packet branch
+  (route-1).
+* Static IR drop and the sign-off power figure not measured (route-1).

@@ -1,4 +1,5 @@
 source checks/common.tcl
+source flow/clock_arrival.tcl
 set corner [check_corner]
 
 read_db $::env(CHECK_DB)
@@ -45,19 +46,36 @@ foreach sink [dict values $sinks] {
     lappend unclocked "[get_full_name $pin] {$clocks}"
     continue
   }
-  set arrival [get_property $pin arrival_max_rise]
+  set arrival [clock_arrival $pin]
   dict lappend arrivals [lindex $clocks 0] [list $arrival [get_full_name $pin] $kind]
 }
 
+# Insertion counts from the clock port. The arrival at the port's first load
+# (the driving cell of the constraints and the pin's own short wire) is
+# reported apart and taken off.
 set report [open $::env(CHECK_OUT)/$corner.tsv w]
-puts $report "corner\tdomain\tsinks\tmacro_sinks\tmin_ps\tmax_ps\tmin_pin\tmax_pin"
+puts $report "corner\tdomain\tsinks\tmacro_sinks\tmin_ps\tmax_ps\tmin_pin\tmax_pin\tport_ps"
 foreach domain [lsort [dict keys $arrivals]] {
   set sorted [lsort -real -index 0 [dict get $arrivals $domain]]
   set macro_count [llength [lsearch -all -index 2 $sorted macro]]
   lassign [lindex $sorted 0] min_arrival min_pin
   lassign [lindex $sorted end] max_arrival max_pin
-  puts $report [format "%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\t%s" $corner $domain [llength $sorted] $macro_count \
-    $min_arrival $max_arrival $min_pin $max_pin]
+  set port [get_property [get_clocks $domain] sources]
+  if {[llength $port] != 1} {
+    error "clock $domain has [llength $port] sources, expected its port"
+  }
+  set port_arrival ""
+  foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+    set value [clock_arrival $load]
+    if {$port_arrival eq "" || $value < $port_arrival} {
+      set port_arrival $value
+    }
+  }
+  if {$port_arrival eq ""} {
+    error "clock port [get_full_name $port] drives no cell"
+  }
+  puts $report [format "%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f" $corner $domain [llength $sorted] $macro_count \
+    $min_arrival $max_arrival $min_pin $max_pin $port_arrival]
 }
 foreach entry $unclocked {
   puts $report "$corner\tunclocked\t$entry"

@@ -21,7 +21,7 @@ need openroad python3 timeout
 prepare_parasitics
 
 # CORNERS
-for corner in SS FF; do
+for corner in SS TT FF; do
   rm -f "$CHECK_OUT/$corner.tsv"
   CHECK_CORNER=$corner openroad_script "$CHECK_OUT/$corner.log" 3600 checks/clock_tree/clock_tree.tcl
   [ -s "$CHECK_OUT/$corner.tsv" ] || fail "no arrivals written for $corner"
@@ -33,7 +33,7 @@ import csv, json, sys
 out, skew_limit, insertion_limit, parasitics = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
 domains = ["clk_core", "rx_clk_a", "rx_clk_b", "pclk"]
 rows, misses = [], []
-for corner in ["SS", "FF"]:
+for corner in ["SS", "TT", "FF"]:
     found = {}
     for row in csv.reader(open(f"{out}/{corner}.tsv"), delimiter="\t"):
         if row[0] == "corner":
@@ -46,17 +46,19 @@ for corner in ["SS", "FF"]:
         if domain not in found:
             misses.append(f"{corner} {domain}: no sinks found")
             continue
-        _, _, sinks, macros, low, high, low_pin, high_pin = found[domain]
+        _, _, sinks, macros, low, high, low_pin, high_pin, port = found[domain]
         skew = float(high) - float(low)
+        insertion = float(high) - float(port)
         rows.append({"corner": corner, "domain": domain, "sinks": int(sinks), "macro_sinks": int(macros),
-                     "skew_ps": round(skew, 1), "insertion_ps": float(high), "earliest_ps": float(low),
+                     "skew_ps": round(skew, 1), "insertion_ps": round(insertion, 1), "latest_ps": float(high),
+                     "port_ps": float(port), "earliest_ps": float(low),
                      "earliest_pin": low_pin, "latest_pin": high_pin})
         print(f"{corner} {domain:9s} {int(sinks):6d} sinks ({int(macros)} macro)  skew {skew:7.1f} ps  "
-              f"insertion {float(high):7.1f} ps  earliest {low_pin}  latest {high_pin}")
+              f"insertion {insertion:7.1f} ps (port at {float(port):.1f})  earliest {low_pin}  latest {high_pin}")
         if skew > skew_limit:
             misses.append(f"{corner} {domain} skew {skew:.1f} ps over {skew_limit:g}")
-        if float(high) > insertion_limit:
-            misses.append(f"{corner} {domain} insertion {float(high):.1f} ps over {insertion_limit:g}")
+        if insertion > insertion_limit:
+            misses.append(f"{corner} {domain} insertion {insertion:.1f} ps over {insertion_limit:g}")
     extra = sorted(set(found) - set(domains))
     if extra:
         misses.append(f"{corner}: sinks on unexpected clocks {', '.join(extra)}")

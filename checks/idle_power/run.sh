@@ -10,6 +10,7 @@ netlist=""
 bench=tb/borneo_djr_tb.sv
 limit=15
 min_annotated=90
+export CHECK_CORNER=TT
 set -- "${EXTRA_ARGS[@]}"
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$1 needs a value"
@@ -72,7 +73,7 @@ run_logged "$CHECK_OUT/gates_build.log" 3600 "${verilate[@]}" -Mdir "$CHECK_OUT/
   "${macros[@]}" checks/gates/cells.v "${kit_models[@]}"
 prepare_parasitics
 for run in "${runs[@]}"; do
-  rm -f "$CHECK_OUT/$run.raw.saif" "$CHECK_OUT/$run.saif" "$CHECK_OUT/$run.power.json"
+  rm -f "$CHECK_OUT/$run.raw.saif" "$CHECK_OUT/$run.saif" "$CHECK_OUT/$run.power.json" "$CHECK_OUT/$run.detail.txt"
   run_logged "$CHECK_OUT/gates_$run.log" 3600 "$CHECK_OUT/gates/bench" +test="$run" \
     +from_ns="${window_from[$run]}" +to_ns="${window_to[$run]}" +dump="$CHECK_OUT/$run.raw.saif"
   if grep -q "BENCH FAIL" "$CHECK_OUT/gates_$run.log"; then
@@ -87,44 +88,11 @@ for run in "${runs[@]}"; do
     "$CHECK_OUT/$run.raw.saif" "$CHECK_OUT/$run.saif" "$start_ps" power_top
   CHECK_RUN=$run openroad_script "$CHECK_OUT/power_$run.log" 3600 checks/idle_power/power.tcl
   [ -s "$CHECK_OUT/$run.power.json" ] || fail "no power report for the $run run"
+  [ -s "$CHECK_OUT/$run.detail.txt" ] || fail "no power detail for the $run run"
   rm -f "$CHECK_OUT/$run.raw.saif"
 done
 
 # JUDGEMENT
-judge "$CHECK_OUT" "$limit" "$min_annotated" "$CHECK_PARASITICS" <<'PY'
-import json, re, sys
-out, limit, min_annotated, parasitics = sys.argv[1], float(sys.argv[2]), float(sys.argv[3]), sys.argv[4]
-figures, misses = {}, []
-for run in ("idle", "workload"):
-    power = json.load(open(f"{out}/{run}.power.json"))
-    log = open(f"{out}/power_{run}.log").read()
-    found = re.search(r"Annotated (\d+) pin activities", log)
-    pins = int(open(f"{out}/{run}.pins.txt").read())
-    annotated = 100.0 * int(found.group(1)) / pins if found and pins else 0.0
-    window = re.search(r"^POWER_TOP end ([0-9.]+) ns.*m_pkt beats (\d+), m_coef beats (\d+)",
-                       open(f"{out}/gates_{run}.log").read(), re.M)
-    cells_mw = 1e3 * (power["Total"]["total"] - power["Macro"]["total"] - power["Pad"]["total"])
-    figures[run] = {"cell_power_mw": round(cells_mw, 4), "macro_power_mw": round(1e3 * power["Macro"]["total"], 4),
-                    "clock_power_mw": round(1e3 * power["Clock"]["total"], 4), "annotated_pct": round(annotated, 1),
-                    "m_pkt_beats": int(window.group(2)) if window else None,
-                    "m_coef_beats": int(window.group(3)) if window else None}
-    print(f"{run:8s}: standard cells {cells_mw:.3f} mW (clock {1e3 * power['Clock']['total']:.3f} mW), "
-          f"macros {1e3 * power['Macro']['total']:.3f} mW, {annotated:.1f} % of pins annotated")
-    if annotated < min_annotated:
-        misses.append(f"{run} run annotates {annotated:.1f} % of pins, below {min_annotated:g} %")
-if figures["idle"]["m_pkt_beats"] != 0:
-    misses.append(f"the idle window has {figures['idle']['m_pkt_beats']} m_pkt beats")
-ratio = 100.0 * figures["idle"]["cell_power_mw"] / figures["workload"]["cell_power_mw"]
-print(f"idle standard-cell power is {ratio:.2f} % of full load, limit {limit:g} %")
-if ratio > limit:
-    misses.append(f"idle {figures['idle']['cell_power_mw']:.3f} mW is {ratio:.2f} % of full load "
-                  f"{figures['workload']['cell_power_mw']:.3f} mW, limit {limit:g} %")
-json.dump({"check": "idle_power", "pass": not misses, "parasitics": parasitics, "corner": "TT",
-           "ratio_pct": round(ratio, 2), "limit_pct": limit, "runs": figures, "misses": misses},
-          open(f"{out}/result.json", "w"), indent=1)
-note = " (placement parasitics)" if parasitics == "placement" else ""
-if misses:
-    print(f"CHECK FAIL idle_power: {misses[0]}{note}")
-    sys.exit(1)
-print("CHECK PASS idle_power")
-PY
+rm -f "$CHECK_OUT/report.rst"
+judge "$CHECK_OUT" "$limit" "$min_annotated" "$CHECK_PARASITICS" "$CHECK_DB" "${CHECK_SPEF:-none}" \
+  < checks/idle_power/report.py
