@@ -61,6 +61,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 if {$mode eq "func"} {
+  repair_design
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 }
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
