@@ -139,7 +139,7 @@ $(FLOW_OUT)/detail_place.odb: $(FLOW_OUT)/detail_place.stamp
 check-floorplan: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_floorplan.tcl
 
-flow-image: $(FLOW_OUT)/detail_place.png
+flow-image: $(FLOW_OUT)/detail_place.png $(FLOW_OUT)/final.png
 
 # Track use of the routed signal wires on M2 to M7, in tiles of 2 um
 flow-congestion: $(FLOW_OUT)/final_congestion.png
@@ -149,6 +149,9 @@ $(FLOW_OUT)/final_congestion.png: $(FLOW_OUT)/final.def flow/congestion.py
 
 $(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
 	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py
+
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/image.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/image.py
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts cts_shift cts_repair global_route detail_route eco final route

@@ -5,20 +5,28 @@ import klayout.lay as lay
 
 # UNIT COLOURS
 GROUPS = [
-    ("u_packet_buffer.u_banks", "#1f77b4"),
-    ("u_packet_buffer.u_page_pool", "#aec7e8"),
-    ("u_packet_buffer.u_writer", "#17becf"),
-    ("u_packet_buffer.u_reader", "#9edae5"),
-    ("u_packet_buffer", "#6baed6"),
-    ("u_packet_control.u_merge", "#d62728"),
-    ("u_packet_control.u_playout_scheduler", "#ff9896"),
-    ("u_packet_control", "#e377c2"),
-    ("u_conceal", "#2ca02c"),
-    ("u_rx_parser", "#ff7f0e"),
-    ("u_ingress_fifo", "#ffbb78"),
-    ("u_counters", "#bcbd22"),
-    ("u_apb_regs", "#9467bd"),
-    ("", "#8c8c8c"),
+    ("u_packet_buffer.u_banks", "#1f77b4", "reorder bank ports"),
+    ("u_packet_buffer.u_page_pool", "#aec7e8", "page pool"),
+    ("u_packet_buffer.u_writer", "#17becf", "buffer writer"),
+    ("u_packet_buffer.u_reader", "#9edae5", "buffer reader"),
+    ("u_packet_buffer", "#6baed6", "packet buffer, other"),
+    ("u_packet_control.u_merge", "#d62728", "merge"),
+    ("u_packet_control.u_playout_scheduler", "#ff9896", "playout scheduler"),
+    ("u_packet_control", "#e377c2", "packet control, other"),
+    ("u_conceal", "#2ca02c", "concealment"),
+    ("u_rx_parser", "#ff7f0e", "MAC parsers"),
+    ("u_ingress_fifo", "#ffbb78", "ingress FIFOs"),
+    ("u_counters", "#bcbd22", "event counters"),
+    ("u_apb_regs", "#9467bd", "APB registers"),
+    ("clk", "#000000", "clock tree"),
+    ("", "#8c8c8c", "other"),
+]
+
+# Macro labels by function, from the instance name
+MACRO_LABELS = [
+    (r"u_banks\.g_bank\[(\d)\]", "bank {}"),
+    (r"u_conceal\.g_bank\[(\d)\]", "row store {}"),
+    (r"u_descs\.g_macro\[(\d)\]", "desc {}"),
 ]
 MACRO_COLOUR = "#303030"
 PIN_COLOUR = "#000000"
@@ -51,11 +59,12 @@ layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("placement")
 layers = {}
-for index, (prefix, colour) in enumerate(GROUPS):
+for index, (prefix, colour, _) in enumerate(GROUPS):
     layers[prefix] = layout.layer(index + 1, 0)
 macro_layer = layout.layer(100, 0)
 pin_layer = layout.layer(101, 0)
 die_layer = layout.layer(102, 0)
+text_layer = layout.layer(103, 0)
 
 def box(x0, y0, x1, y1):
     return db.DBox(x0, y0, x1, y1)
@@ -75,9 +84,22 @@ for statement in section("COMPONENTS"):
         width, height = height, width
     if master.startswith("fake"):
         layer = macro_layer
+        for pattern, label in MACRO_LABELS:
+            found = re.search(pattern, name)
+            if found:
+                top.shapes(text_layer).insert(db.DText(label.format(found.group(1)), db.DTrans(db.DVector(x + 1.0, y + height / 2))))
     else:
-        layer = next(layers[p] for p, _ in GROUPS if name.startswith(p))
+        layer = next(layers[p] for p, _, _ in GROUPS if name.startswith(p))
     top.shapes(layer).insert(box(x, y, x + width, y + height))
+
+# LEGEND
+# A column of swatches to the right of the die
+for index, (prefix, colour, label) in enumerate(GROUPS):
+    y = die[3] - 8.0 * (index + 1)
+    top.shapes(layers[prefix]).insert(box(die[2] + 6.0, y, die[2] + 12.0, y + 6.0))
+    top.shapes(text_layer).insert(db.DText(label, db.DTrans(db.DVector(die[2] + 14.0, y + 3.0))))
+top.shapes(macro_layer).insert(box(die[2] + 6.0, die[3] - 8.0 * (len(GROUPS) + 1), die[2] + 12.0, die[3] - 8.0 * len(GROUPS) - 2.0))
+top.shapes(text_layer).insert(db.DText("SRAM macro", db.DTrans(db.DVector(die[2] + 14.0, die[3] - 8.0 * (len(GROUPS) + 1) + 3.0))))
 
 for statement in section("PINS"):
     place = re.search(r"\+ PLACED \( (\S+) (\S+) \)", statement)
@@ -86,27 +108,34 @@ for statement in section("PINS"):
         y = float(place.group(2)) / units
         top.shapes(pin_layer).insert(box(x - 0.5, y - 0.5, x + 0.5, y + 0.5))
 
+# Room for the legend's text in the picture
+top.shapes(die_layer).insert(box(die[2] + 70.0, die[1], die[2] + 70.0, die[1]))
+
 # PICTURE
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("default-text-size", "5")
+view.set_config("text-color", "#000000")
 view.show_layout(layout, False)
 
-def style(layer, colour, stipple=0):
+def style(layer, colour, stipple=0, frame=None, width=0):
     properties = lay.LayerPropertiesNode()
     properties.source_layer_index = layer
     properties.fill_color = int(colour[1:], 16)
-    properties.frame_color = int(colour[1:], 16)
+    properties.frame_color = int((frame or colour)[1:], 16)
     properties.dither_pattern = stipple
-    properties.width = 0
+    properties.width = width
     view.insert_layer(view.end_layers(), properties)
 
 view.clear_layers()
 style(die_layer, "#000000", 1)
-for prefix, colour in GROUPS:
+for prefix, colour, _ in GROUPS:
     style(layers[prefix], colour)
-style(macro_layer, MACRO_COLOUR, 2)
+style(macro_layer, MACRO_COLOUR, 2, "#000000", 2)
 style(pin_layer, PIN_COLOUR)
+style(text_layer, "#000000")
 view.max_hier()
 view.zoom_fit()
-view.save_image(png_file, 1500, 1000)
+view.save_image(png_file, 1800, 1000)
