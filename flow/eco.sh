@@ -26,13 +26,18 @@ print(min(values))
 PY
 }
 
+# Both modes are timed side by side, each in its own session
 time_both() {
-  local db=$1 label=$2
+  local db=$1 label=$2 pids=()
   for mode in func shift; do
-    ECO_MODE=$mode ECO_INPUT=$db ECO_OUTPUT= ECO_REPORT=$work/$label.txt \
-      $openroad flow/eco.tcl > "$work/$label.$mode.log" 2>&1
+    ECO_MODE=$mode ECO_INPUT=$db ECO_OUTPUT= ECO_REPORT=$work/$label.$mode.txt \
+      $openroad flow/eco.tcl > "$work/$label.$mode.log" 2>&1 &
+    pids+=($!)
   done
-  sed "s/before/$label/" "$work/$label.txt" >> "$report"
+  for pid in "${pids[@]}"; do
+    wait "$pid"
+  done
+  cat "$work/$label.func.txt" "$work/$label.shift.txt" | sed "s/before/$label/" >> "$report"
 }
 
 current=$out/detail_route.odb
@@ -40,7 +45,7 @@ time_both "$current" pass0
 worst=$(slacks pass0)
 echo "eco: pass 0 worst slack $worst ps"
 
-for pass in 1 2 3; do
+for pass in $(seq 1 "$ECO_PASSES"); do
   if python3 -c "import sys; sys.exit(0 if float('$worst') >= 0 else 1)"; then
     break
   fi

@@ -26,8 +26,12 @@ set_flow_dont_use
 
 # EXTRACTED TIMING
 # Sign-off holds the mode pins by case analysis, so the figures here do too.
+# The extracted parasitics reach the timer's scenes only through a SPEF.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef [file rootname $report].$mode.spef
+write_spef $spef
+read_spef $spef
 proc slack_line {label} {
   set line [format "%-8s %-6s" $::mode $label]
   foreach scene [list ${::mode}_ss ${::mode}_ff] {
@@ -59,6 +63,8 @@ foreach net [$block getNets] {
   dict set connections [$net getName] [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
 }
 
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design

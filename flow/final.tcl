@@ -24,6 +24,7 @@ write_verilog -remove_cells [concat $::env(FILL_CELLS) TAPCELL_ASAP7_75t_R] $out
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/final.spef
+read_spef $out/final.spef
 set ::parasitics_source spef
 report_clock_tree $out/reports/final_clocks.txt
 report_stage_timing final
