@@ -269,7 +269,7 @@ foreach leaf $gated_leaves {
     set center_x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
     set center_y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
     set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_CLUSTER_BUFFER)] clkreg_$clusters]
-    set net [odb::dbNet_create $block clkreg_$clusters]
+    set net [odb::dbNet_create $block clkreg_${clusters}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $leaf
     [$buffer findITerm Y] connect $net
@@ -313,7 +313,7 @@ foreach entry $macro_clocks {
   }
   set name clkmacro_[regsub -all {[^A-Za-z0-9]+} [[$iterm getInst] getName] _]
   set buffer [odb::dbInst_create $block [$db findMaster $::env(CTS_MACRO_BUFFER)] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $best
   [$buffer findITerm Y] connect $net

@@ -64,12 +64,22 @@ utl::info FLW 42 "$pads scan clock pad buffers"
 detailed_placement
 estimate_parasitics -placement
 
+# SHIFT ELECTRICAL REPAIR
+# The scan enable fans out to every scan flop and clock gate. It is free in
+# the functional flow constraints too, but only here does it switch, and run
+# route-2 left its net at 346 ps of slew at TT against 320 ps, so it is
+# repaired here as well, with the same margin as the functional repair.
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
+
 # SHIFT HOLD
 # The chains stay within one tree, and the paths between trees end on
 # synchronizer first stages. What is left after the legs are balanced is
 # repaired with the chains' hold at both corners, with the delay cells freed.
+# No shift repair follows on routing estimates, so the margin covers the
+# change from placement to extracted parasitics: with 10 ps, run route-2
+# missed shift hold by 13.5 ps at FF after routing.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 set_flow_dont_use
 detailed_placement
 check_placement -verbose

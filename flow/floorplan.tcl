@@ -61,6 +61,13 @@ set desc_width [microns [$desc_master getWidth]]
 set desc_height [microns [$desc_master getHeight]]
 
 set halo $::env(MACRO_HALO)
+# Stacked macros stand apart by this gap, a whole number of M4 tracks (0.048 um).
+# Abutted, the upper macro's lowest pin lay 0.048 um above the lower macro's
+# obstruction, and the router left an M4 spacing marker at each such pin.
+set stack_gap $::env(MACRO_STACK_GAP)
+if {abs($stack_gap / 0.048 - round($stack_gap / 0.048)) > 1e-6} {
+  utl::error FLW 5 "macro stack gap $stack_gap um is not a whole number of M4 tracks"
+}
 set channel $::env(BANK_CHANNEL)
 set min_row $::env(MIN_ROW_LENGTH)
 set pair_width [expr {2 * $bank_width + $channel}]
@@ -164,11 +171,12 @@ set store_x [snap_macro_x [lindex $row_stores 0] R0 [expr {$core_ux - $store_wid
 set store_y $core_ly
 foreach store $row_stores {
   place_macro -macro_name [$store getName] -location [list $store_x $store_y] -orientation R0
-  set store_y [expr {$store_y + $store_height}]
+  set store_y [expr {$store_y + $store_height + $stack_gap}]
 }
 
-# Descriptor macros stacked on the bank nearest the core centre, flush with its
-# top edge so that no short rows form below them, and pins on the channel side
+# Descriptor macros stacked on the bank nearest the core centre, one stack gap
+# above its top edge, which the halo keeps free of rows, and pins on the
+# channel side
 set centre [expr {($core_lx + $core_ux) / 2}]
 set nearest ""
 foreach bank $banks {
@@ -186,10 +194,10 @@ if {$desc_orient eq "MY"} {
 } else {
   set desc_x [snap_macro_x [lindex $descriptors 0] R0 [microns [$box xMin]] up]
 }
-set desc_y [microns [$box yMax]]
+set desc_y [expr {[microns [$box yMax]] + $stack_gap}]
 foreach desc $descriptors {
   place_macro -macro_name [$desc getName] -location [list $desc_x $desc_y] -orientation $desc_orient
-  set desc_y [expr {$desc_y + $desc_height}]
+  set desc_y [expr {$desc_y + $desc_height + $stack_gap}]
 }
 
 foreach inst [concat $banks $row_stores $descriptors] {

@@ -23,6 +23,7 @@ DIE_HEIGHT       := 167.40
 MAX_UTILIZATION  := 58
 CORE_MARGIN      := 2.16
 MACRO_HALO       := 2.0
+MACRO_STACK_GAP  := 0.48
 BANK_CHANNEL     := 18.0
 MIN_ROW_LENGTH   := 14.0
 MIN_ROUTING_LAYER := M2
@@ -50,8 +51,10 @@ CTS_PAD_BUFFER      ?= BUFx12_ASAP7_75t_L
 CTS_PAD_STEP_PS     ?= 16
 SCAN_PAD_BUFFER     ?= BUFx4f_ASAP7_75t_L
 CTS_BUFFER_DISTANCE ?= 60
-SETUP_MARGIN_PS  ?= 0
-HOLD_MARGIN_PS   ?= 10
+SETUP_MARGIN_PS  ?= 20
+HOLD_MARGIN_PS   ?= 15
+SHIFT_HOLD_MARGIN_PS ?= 30
+SLEW_MARGIN_PCT  ?= 20
 ECO_HOLD_MARGIN_PS ?= 4
 ECO_PASSES       ?= 0
 
@@ -61,9 +64,9 @@ FILL_CELLS       := FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t
 
 export FLOW_OUT PLATFORM_DIR NUM_THREADS DESIGN_TOP RTL_FILES
 export ABC_DELAY_PS SYNTH_VT SYNTH_DONT_USE CLOCK_GATE_MIN
-export DIE_WIDTH DIE_HEIGHT MAX_UTILIZATION CORE_MARGIN MACRO_HALO BANK_CHANNEL MIN_ROW_LENGTH
+export DIE_WIDTH DIE_HEIGHT MAX_UTILIZATION CORE_MARGIN MACRO_HALO MACRO_STACK_GAP BANK_CHANNEL MIN_ROW_LENGTH
 export MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS PORT_BUFFER
-export CTS_VT CTS_BUFFER CTS_ROOT_MUX CTS_BRANCH_BUFFER CTS_ROOT_GATE CTS_GATE_SINKS CTS_GATE_SPAN CTS_CLUSTER_BUFFER CTS_LEAF_PAD CTS_LEAF_WINDOW_PS CTS_LEAF_ROUNDS CTS_MACRO_BUFFER CTS_PAD_BUFFER CTS_PAD_STEP_PS SCAN_PAD_BUFFER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS HOLD_MARGIN_PS ECO_HOLD_MARGIN_PS ECO_PASSES ROUTE_ADJUSTMENT FILL_CELLS
+export CTS_VT CTS_BUFFER CTS_ROOT_MUX CTS_BRANCH_BUFFER CTS_ROOT_GATE CTS_GATE_SINKS CTS_GATE_SPAN CTS_CLUSTER_BUFFER CTS_LEAF_PAD CTS_LEAF_WINDOW_PS CTS_LEAF_ROUNDS CTS_MACRO_BUFFER CTS_PAD_BUFFER CTS_PAD_STEP_PS SCAN_PAD_BUFFER CTS_BUFFER_DISTANCE SETUP_MARGIN_PS HOLD_MARGIN_PS SHIFT_HOLD_MARGIN_PS SLEW_MARGIN_PCT ECO_HOLD_MARGIN_PS ECO_PASSES ROUTE_ADJUSTMENT FILL_CELLS
 
 FLOW_SDC   := constraints/func.sdc
 PLACED_ODB := $(FLOW_OUT)/detail_place.odb
@@ -105,7 +108,7 @@ define run_stage
 endef
 
 $(eval $(call stage_stamp,synth,$(RTL_FILES) flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
-$(eval $(call stage_stamp,floorplan,$(FLOW_OUT)/synth.v flow/setup.tcl flow/floorplan.tcl,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(BANK_CHANNEL) $(MIN_ROW_LENGTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,floorplan,$(FLOW_OUT)/synth.v flow/setup.tcl flow/floorplan.tcl,$(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(MACRO_HALO) $(MACRO_STACK_GAP) $(BANK_CHANNEL) $(MIN_ROW_LENGTH) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stage_stamp,pdn,$(FLOW_OUT)/floorplan.odb flow/setup.tcl flow/pdn.tcl,))
 $(eval $(call stage_stamp,scan,$(FLOW_OUT)/pdn.odb $(FLOW_OUT)/synchronizers.txt flow/setup.tcl flow/scan.tcl,))
 $(eval $(call stage_stamp,global_place,$(FLOW_OUT)/scan.odb flow/setup.tcl flow/global_place.tcl $(FLOW_SDC),$(PLACE_DENSITY)))
@@ -169,11 +172,11 @@ SHIFT_SDC  := constraints/shift.sdc
 PYTHON_EXE ?= python3
 
 $(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_VT) $(CTS_BUFFER) $(CTS_ROOT_MUX) $(CTS_BRANCH_BUFFER) $(CTS_ROOT_GATE) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_CLUSTER_BUFFER) $(CTS_LEAF_PAD) $(CTS_LEAF_WINDOW_PS) $(CTS_LEAF_ROUNDS) $(CTS_MACRO_BUFFER) $(CTS_PAD_BUFFER) $(CTS_PAD_STEP_PS) $(CTS_BUFFER_DISTANCE)))
-$(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(SCAN_PAD_BUFFER) $(HOLD_MARGIN_PS)))
-$(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
-$(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS)))
+$(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(SCAN_PAD_BUFFER) $(SHIFT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
+$(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
+$(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+$(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call stage_stamp,final,$(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp

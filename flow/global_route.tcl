@@ -35,7 +35,7 @@ if {[llength $diodes] > 0} {
 # On global-route parasitics. The incremental router left overflow behind
 # the repairs where a full route had none, so the whole design is routed again.
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS)

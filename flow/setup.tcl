@@ -356,7 +356,7 @@ proc report_hold_buffers {file} {
     if {[string match hold* $name]} {
       dict incr counts hold
       dict set areas hold [expr {[dict get $areas hold] + $area}]
-    } elseif {[regexp {^(clkbuf|clkload|delaybuf|clkin|clkmacro|clkpad)} $name]} {
+    } elseif {[regexp {^(clkbuf|clkload|delaybuf|clkin|clkmacro|clkpad|clkreg)} $name]} {
       dict incr counts clock
       dict set areas clock [expr {[dict get $areas clock] + $area}]
     }
