@@ -45,16 +45,31 @@ time_both "$current" pass0
 worst=$(slacks pass0)
 echo "eco: pass 0 worst slack $worst ps"
 
+# A pass whose repair or routing session fails is written into the report as a
+# failure, and the database before it is kept.
+run_session() {
+  local log=$1
+  shift
+  if ! env "$@" > "$log" 2>&1; then
+    echo "eco: session failed, log $log:" | tee -a "$report"
+    tail -n 5 "$log" | sed 's/^/  /' | tee -a "$report"
+    return 1
+  fi
+}
+
 for pass in $(seq 1 "$ECO_PASSES"); do
   if python3 -c "import sys; sys.exit(0 if float('$worst') >= 0 else 1)"; then
     break
   fi
-  ECO_MODE=func ECO_INPUT=$current ECO_OUTPUT=$work/pass$pass.func.odb ECO_REPORT=$report \
-    $openroad flow/eco.tcl > "$work/pass$pass.func.log" 2>&1
-  ECO_MODE=shift ECO_INPUT=$work/pass$pass.func.odb ECO_OUTPUT=$work/pass$pass.shift.odb ECO_REPORT=$report \
-    $openroad flow/eco.tcl > "$work/pass$pass.shift.log" 2>&1
-  ECO_INPUT=$work/pass$pass.shift.odb ECO_OUTPUT=$work/pass$pass.odb ECO_DRC=$out/reports/eco_drc.rpt \
-    $openroad flow/eco_route.tcl > "$work/pass$pass.route.log" 2>&1
+  if ! run_session "$work/pass$pass.func.log" ECO_MODE=func ECO_INPUT=$current ECO_OUTPUT=$work/pass$pass.func.odb ECO_REPORT=$report \
+         $openroad flow/eco.tcl ||
+     ! run_session "$work/pass$pass.shift.log" ECO_MODE=shift ECO_INPUT=$work/pass$pass.func.odb ECO_OUTPUT=$work/pass$pass.shift.odb ECO_REPORT=$report \
+         $openroad flow/eco.tcl ||
+     ! run_session "$work/pass$pass.route.log" ECO_INPUT=$work/pass$pass.shift.odb ECO_OUTPUT=$work/pass$pass.odb ECO_DRC=$out/reports/eco_drc.rpt \
+         $openroad flow/eco_route.tcl; then
+    echo "eco: pass $pass failed, kept the database before it" | tee -a "$report"
+    break
+  fi
   time_both "$work/pass$pass.odb" pass$pass
   gained=$(slacks pass$pass)
   echo "eco: pass $pass worst slack $gained ps"

@@ -111,11 +111,8 @@ foreach net [$block getNets] {
 global_route -end_incremental
 utl::info FLW 60 "$mode repair: $rerouted routed nets changed"
 
-estimate_parasitics -global_routing
-set after [slack_line repaired]
 set file [open $report a]
-puts $file $before
-puts $file "$after (global-route parasitics, $rerouted nets to route again)"
+puts $file [format "%-8s repair: %d nets to route again; slack after routing in the next pass line" $mode $rerouted]
 close $file
 
 write_db $output.tmp

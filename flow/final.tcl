@@ -13,6 +13,20 @@ check_power_grid -net VSS
 check_antennas -report_file $out/reports/final_antennas.txt
 report_hold_buffers $out/reports/final_cells.txt
 
+# NAMES
+# A net named like an instance makes the netlist unreadable to Yosys (run
+# route-2), so such a database stops here.
+set block [ord::get_db_block]
+set clashes {}
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    lappend clashes [$net getName]
+  }
+}
+if {[llength $clashes] > 0} {
+  utl::error FLW 62 "[llength $clashes] nets are named like instances, first [lrange $clashes 0 4]"
+}
+
 # OUTPUTS
 # The database and the DEF are written before extraction, which drops the
 # router's patches.
