@@ -86,6 +86,15 @@ Runs
      - 0
      - 3 router markers (M4)
      - 11,207 routed
+   * - route-2
+     - 25925da RTL, 200ecfd flow, ECO off (e7942b4)
+     - GDS, whole sign-off run
+     - -28.2 (sign-off, 33 endpoints)
+     - not kept
+     - -0.6 func FF, -13.5 shift FF
+     - 0
+     - 3 router markers (M4)
+     - 11,690 routed
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -95,4 +104,5 @@ the keep change it carried had no effect.
 
 Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 ``synthesis-streams.rst`` (synth-ns2 to synth-ns4), ``place-6.rst`` (place-5 and
-place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``mutants-2.rst``.
+place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``mutants-2.rst``,
+``mutants-3.rst``.
