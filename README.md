@@ -56,7 +56,7 @@ The RTL is frozen at commit 25925da. The die outline comes from its netlist's ce
 
 Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, and `rumur` (Debian package) for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make test`. CI runs its targets one by one from `.ci/run`:
+The test command is `make test`, which `.ci/run` calls (with `-k`, so that every target reports). Its targets:
 
 | target | what it runs |
 | --- | --- |
