@@ -50,6 +50,7 @@ signoff: views
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	checks/views/run.sh --views $(VIEWS_OUT) --out build/checks/views || status=1; \
 	exit $$status
 
 clean:

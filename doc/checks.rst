@@ -3,7 +3,8 @@ Own sign-off checks
 
 The ``signoff`` command judges most of the block. Six targets of the
 specification are outside what it measures, and we check them with short
-scripts of our own under ``checks/``. Each script takes a database and an
+scripts of our own under ``checks/``, together with a reading of the hand-off
+views. Each script takes a database (the views check, the views folder) and an
 output folder, prints its figures, and ends with ``CHECK PASS <name>`` or
 ``CHECK FAIL <name>: <reason>``. It writes ``result.json`` in the output folder
 and exits non-zero on a miss. A missing tool or file, a tool that fails or times
@@ -34,6 +35,9 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
    * - utilization
      - ``checks/utilization/run.sh --db build/flow/final.odb --out build/checks/utilization``
      - ``--floorplan``, ``--halo`` (um), ``--target`` (%)
+   * - hand-off views
+     - ``checks/views/run.sh --views build/flow/views --out build/checks/views``
+     - ``--netlist``
 
 Parasitics come from ``extract_parasitics`` with the platform's
 ``rcx_patterns.rules`` on the routed database, or from ``--spef FILE``. On a
@@ -194,3 +198,26 @@ cell area of the final database over the core area left after the macros and
 their halos. The halo is ``MACRO_HALO`` from ``flow/flow.mk``, and the halos are
 merged where they overlap and clipped to the core. Taps, fillers and decaps are
 not counted as cell area. The final figure has no limit and is reported.
+
+Hand-off views
+--------------
+
+We read the views of ``make views`` as an integrator would. From the abstract
+LEF we take the outline and every pin with its direction, layer and the edge
+that its shapes touch, and compare the pins with the ports of the final
+netlist, bit by bit and by direction. From each of the six Liberty models
+(``func`` and ``shift`` at SS, TT and FF) we read the cell's pins and its
+setup, hold, clock-to-output and clock tree arcs. Every model must have the
+LEF's pin set. The report lists the pins of each edge and layer, the insertion
+delay of each clock, a sample of ports with their setup and hold at each
+corner, the ports without arcs in each mode with what the SDC says about them,
+and the block's own worst setup and hold slack at each mode and corner next to
+them. Ports without arcs are listed, not judged, since the SDC leaves some
+unconstrained on purpose (resets without a hold check, the mode pins under case
+analysis).
+
+A missing or empty view, a construct the reader does not know (a pin port
+given as a via, an unknown timing type), a truncated file, or a pin that one
+view has and another lacks ends in ``CHECK FAIL``. On a LEF with one pin taken
+out the check failed on that pin in the LEF and in all six models, and on a
+Liberty cut short it failed on the truncated file.
