@@ -75,9 +75,7 @@ repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGI
 # The chains stay within one tree, and the paths between trees end on
 # synchronizer first stages. What is left after the legs are balanced is
 # repaired with the chains' hold at both corners, with the delay cells freed.
-# No shift repair follows on routing estimates, so the margin covers the
-# change from placement to extracted parasitics: with 10 ps, run route-2
-# missed shift hold by 13.5 ps at FF after routing.
+# Shift hold is repaired again on routing estimates after global routing.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN_PS)
 set_flow_dont_use

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-load_stage global_route
+load_stage global_route_shift
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 detailed_route \

@@ -53,7 +53,7 @@ SCAN_PAD_BUFFER     ?= BUFx4f_ASAP7_75t_L
 CTS_BUFFER_DISTANCE ?= 60
 SETUP_MARGIN_PS  ?= 20
 HOLD_MARGIN_PS   ?= 15
-SHIFT_HOLD_MARGIN_PS ?= 30
+SHIFT_HOLD_MARGIN_PS ?= 10
 SLEW_MARGIN_PCT  ?= 20
 ECO_HOLD_MARGIN_PS ?= 4
 ECO_PASSES       ?= 1
@@ -158,11 +158,12 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/image.py
 	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/image.py
 
 # CLOCK TREE, ROUTING AND GDS
-.PHONY: cts cts_shift cts_repair global_route detail_route eco final route
+.PHONY: cts cts_shift cts_repair global_route global_route_shift detail_route eco final route
 cts:          $(FLOW_OUT)/cts.odb
 cts_shift:    $(FLOW_OUT)/cts_shift.odb
 cts_repair:   $(FLOW_OUT)/cts_repair.odb
 global_route: $(FLOW_OUT)/global_route.odb
+global_route_shift: $(FLOW_OUT)/global_route_shift.odb
 detail_route: $(FLOW_OUT)/detail_route.odb
 eco:          $(FLOW_OUT)/eco.odb
 route:        detail_route
@@ -175,7 +176,8 @@ $(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_S
 $(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(SCAN_PAD_BUFFER) $(SHIFT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
-$(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call stage_stamp,global_route_shift,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/global_route_shift.tcl $(SHIFT_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
+$(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route_shift.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call stage_stamp,final,$(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
 
@@ -190,6 +192,9 @@ $(FLOW_OUT)/cts_repair.odb: $(FLOW_OUT)/cts_repair.stamp
 
 $(FLOW_OUT)/global_route.odb: $(FLOW_OUT)/global_route.stamp
 	$(call run_stage,global_route,$(OPENROAD) flow/global_route.tcl)
+
+$(FLOW_OUT)/global_route_shift.odb: $(FLOW_OUT)/global_route_shift.stamp
+	$(call run_stage,global_route_shift,$(OPENROAD) flow/global_route_shift.tcl)
 
 $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
