@@ -65,7 +65,15 @@ foreach domain [lsort [dict keys $arrivals]] {
     error "clock $domain has [llength $port] sources, expected its port"
   }
   set port_arrival ""
-  foreach load [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "clock port [get_full_name $port] has no net"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set load [get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
     set value [clock_arrival $load]
     if {$port_arrival eq "" || $value < $port_arrival} {
       set port_arrival $value
