@@ -95,6 +95,15 @@ Runs
      - 0
      - 3 router markers (M4)
      - 11,690 routed
+   * - route-3
+     - 25925da RTL, 71ed0fc flow
+     - GDS, whole sign-off run, own checks, views (release 1.0)
+     - +9.4 (sign-off)
+     - 0
+     - +2.3 shift FF, +11.0 func FF
+     - 0
+     - 0 router markers, DRC clean
+     - 11,969 routed
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -104,5 +113,6 @@ the keep change it carried had no effect.
 
 Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 ``synthesis-streams.rst`` (synth-ns2 to synth-ns4), ``place-6.rst`` (place-5 and
-place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``mutants-2.rst``,
+place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``route-3.rst`` (with ``route-3-hold-buffers.rst`` and
+``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``.

@@ -1,15 +1,16 @@
 name,figure,value
 borneo_djr,bench_coef_gsps,4.5045
 borneo_djr,bench_conceal_latency_cycles,5
-borneo_djr,cell_area_um2,11206.8
+borneo_djr,cell_area_um2,11969.3
 borneo_djr,core_area_um2,40244.9
 borneo_djr,die_area_um2,42034.1
 borneo_djr,excepted_endpoints,802
 borneo_djr,exceptions,38
-borneo_djr,hold_slack_ns,-0.036754
+borneo_djr,hold_slack_ns,0.002303
 borneo_djr,max_delays_ns,13.448
 borneo_djr,period_ns,0.888
-borneo_djr,setup_slack_ns,-0.017617
-borneo_djr,synth_cells,56748
-borneo_djr,timed_endpoints,75930
-borneo_djr,wire_length_um,509204
+borneo_djr,power_mw,90.0004
+borneo_djr,setup_slack_ns,0.009418
+borneo_djr,synth_cells,57652
+borneo_djr,timed_endpoints,78344
+borneo_djr,wire_length_um,522733

@@ -587,8 +587,14 @@ def read_timing(path):
     worst = {"setup": None, "hold": None}
     endpoints = Counter()
     kind = group = None
+    warnings = []
     for line_number, line in enumerate(read_text(path).splitlines(), 1):
         text = line.strip()
+        # The timer's warnings about the constraints go to the report as notes
+        found = re.fullmatch(r"\[WARNING STA-\d+\] (.+)", text)
+        if found:
+            warnings.append(found.group(1))
+            continue
         if not text or set(text) == {"-"} or text == "No paths found." \
                 or re.fullmatch(r"Required\s+Actual", text) or re.fullmatch(r"Endpoint\s+Delay\s+Delay\s+Slack", text):
             continue
@@ -604,7 +610,7 @@ def read_timing(path):
         slack = float(found.group("slack"))
         if worst[kind] is None or slack < worst[kind]["slack"]:
             worst[kind] = {"slack": slack, "endpoint": found.group("endpoint"), "group": group}
-    return {"worst": worst, "endpoints": endpoints}
+    return {"worst": worst, "endpoints": endpoints, "warnings": warnings}
 
 
 # SDC PORT REFERENCES
@@ -988,6 +994,10 @@ def main():
         sections.append("BLOCK TIMING\n\nWorst slack in the block's own reports (ps), three endpoints per path "
                         "group\n\n" + table(("mode", "corner", "setup slack", "group", "endpoint",
                                              "hold slack", "group", "endpoint"), timing_rows))
+
+    for (mode, corner), timing in sorted(timings.items()):
+        for warning in dict.fromkeys(timing["warnings"] if timing else []):
+            notes.append(f"timing report {mode} {corner}: the timer warned: {warning}")
 
     for text, stems in model_notes.items():
         where = "every model" if len(stems) == len(libraries) else ", ".join(f"{stem}.lib" for stem in stems)

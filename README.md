@@ -2,40 +2,48 @@
 
 Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of an IP video receiver chip. It takes SMPTE ST 2110-22 streams, each sent twice over two networks (SMPTE ST 2022-7), keeps the first good copy of every packet, puts the packets back in sequence order, releases them to the entropy decoder against PTP time with a mark for every packet that never came, and conceals lost precincts on the coefficient path to the inverse DWT. It is one flat block in ASAP7 at 1.125 GHz (`clk_core` 888 ps, SS, 0.63 V, 100 C) with 12 SRAM macros. It is built with `NUM_STREAMS` = 2, the stream count that comes nearest the planned cell count, so it supports two streams.
 
-<img src="runs/route-1.png" width="600" alt="Routed borneo_djr: eight reorder banks along the south edge, row store at the south-east corner, logic above">
+<img src="runs/route-3.png" width="600" alt="Routed borneo_djr: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above">
 
-The block is **not signed off**. The RTL, the testbench and the flow to GDS are in place, and one whole `signoff run` has been made on the routed database of run route-1 (RTL and flow of commit cb671ea, FILL_CELLS of 7512358). Its verdict was SIGNOFF FAIL with 20 checks passed; every miss stands in `signoff/pending`.
+The block is **not signed off**. Release 1.0 is the database of run route-3 (RTL of 25925da, flow of 71ed0fc, `make signoff NUM_THREADS=12` from an empty build folder). Its sign-off verdict is SIGNOFF OPEN: every check passes but one gate simulation of the final netlist, which stands in `signoff/pending`. That test expects the scan outputs low in shift mode, as they are in the RTL. The stitched netlist shifts its chains there, so the defect is in the bench, and the failing test stays in as a listed miss. Every own check passes on the same database.
 
 ## Targets and measured results
 
-| target | limit | measured | source |
-| --- | --- | --- | --- |
-| coefficient throughput | at least 4.5 G/s | 4.5045 G/s | bench `test=workload`, commit 25925da |
-| concealment latency | at most 8 cycles | 5 cycles | bench `test=workload`, commit 25925da |
-| setup at SS, 5% OCV | no violation | -17.6 ps, 3 endpoints (func) | sign-off, run route-1 |
-| hold at SS, TT, FF, both modes | no violation | func: -1.7 ps at FF (2 endpoints); shift: -36.8 ps at FF (6), port outputs -23.6 ps (33) | sign-off, run route-1 |
-| hold-buffer area | at most 10% of cell area | 4.1% (463 um2 of 11,207 um2); per mode and corner in `build/checks/hold_buffers` | own check, run route-1 |
-| clock skew per domain | at most 80 ps | clk_core 152 ps at SS, 94 ps at FF; MAC and APB clocks 19 to 75 ps | own check, run route-1 |
-| insertion delay | at most 350 ps | clk_core 435 ps at SS; MAC and APB clocks 224 to 288 ps | own check, run route-1 |
-| SLVT share | at most 28% of cells | 0% (61,509 RVT, 2,448 LVT) | own check, run route-1 |
-| idle standard-cell power | at most 15% of full load | 14.39% at TT (1.888 of 13.125 mW) | own check, run route-1 |
-| static IR drop | at most 3% per rail | not measured: the check stops on the netlist's split ports | sign-off, run route-1 |
-| starting utilization | 54% | 54.15% at floorplan | own check, run route-1 |
-| cell count | about 50,000 | 56,803 synthesized, 57,960 placed, 63,957 routed (fill and taps aside) | runs place-6, route-1 |
+Every figure comes from run route-3 (flow 71ed0fc) unless another run is named.
 
-Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estimates.
+| target | limit | measured | source | state |
+| --- | --- | --- | --- | --- |
+| coefficient throughput | at least 4.5 G/s | 4.5045 G/s | bench `test=workload`, RTL 25925da | closed |
+| concealment latency | at most 8 cycles | 5 cycles | bench `test=workload`, RTL 25925da | closed |
+| setup at SS, 5% OCV | no violation | +9.4 ps (func) | sign-off | closed |
+| hold at SS, TT, FF, both modes | no violation | +2.3 ps worst (shift, FF); func +11.0 ps at FF | sign-off | closed |
+| slew, capacitance, fanout | no violation | none at any corner or mode | sign-off | closed |
+| hold-buffer area | at most 10% of cell area | 5.13% as placed (613.5 of 11,969.3 um2); per mode and corner in `runs/route-3-hold-buffers.rst` | own check | closed |
+| clock skew per domain | at most 80 ps | clk_core 78.0 ps at SS, 60.7 at TT, 52.5 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
+| insertion delay | at most 350 ps | clk_core 314.1 ps at SS (from the port's first load); MAC and APB clocks up to 227.4 ps | own check | closed |
+| clock slew at TT | at most 60 ps | 34.7 ps | sign-off | closed |
+| SLVT share | at most 28% of cells | 5.43% (3,731 of 68,761 cells) | own check | closed |
+| idle standard-cell power | at most 15% of full load | 13.97% at TT (2.956 of 21.161 mW); `runs/route-3-idle-power.rst` | own check | closed |
+| static IR drop | at most 3% per rail | 2.55% (17.8 mV) | sign-off | closed |
+| DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | sign-off | closed |
+| scan shift | every chain shifts | 16 chains (1,039 to 1,865 flops) shift without error | own check | closed |
+| gate simulation | every bench run on both netlists | 24 of 25 items; `test=reset_all` fails on the final netlist (bench defect, above) | sign-off | open |
+| die area | at most 42,035 um2 | 42,034 um2 (251.10 x 167.40 um) | sign-off | closed |
+| starting utilization | 54% | 54.36% at floorplan (final standard-cell utilization 47.3% of the core left by macros and halos) | own check | closed |
+| cell count | about 50,000 | 57,652 synthesized, 68,761 routed (fill and taps aside) | sign-off | closed |
+
+Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estimates, and so are the power and IR figures, which take the SRAMs' power from the locked macro figures.
 
 ## RTL freeze
 
-The RTL is frozen at commit 25925da. The die outline comes from its netlist's cell and macro area at 54% starting utilization, as a 3:2 rectangle with the long edges north and south: 251.10 x 167.40 um, 42,034 um2 (run route-1). From here on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 x 167.40 um, 42,034 um2, from the frozen netlist at 54% starting utilization. From here on an RTL change needs a reason from a report, a review or a failing test.
 
 ## What is open
 
-- Synthesis writes the ports bit by bit (`splitnets -ports`), so the sign-off command cannot bind the bench to the netlists: gate simulation, power and IR drop stop with an error. The fix is in synthesis and in the scripts that look ports up by their escaped names (`chains.tcl`, `check_floorplan.tcl`), and needs a new run to GDS.
-- The core clock tree misses the skew and insertion limits, and its port registers miss the port-register window. The SRAM clock pins load their leaf nets directly, which gives 64 clock pins a slew over 60 ps at TT. The causes and the next steps are in `runs/cts-1.rst` and `runs/route-1.rst`.
-- Synthesis packs the eight bank row registers into two 32-bit words, so the sign-off command's RTL-to-layout comparison pairs 8 registers by name with the wrong bank and fails on them. The equivalence of the synthesized netlist and the layout passes.
-- A few setup and hold endpoints, 3 router markers on M4 beside the SRAM pins, and two slew pins on a PTP register are left. They are meant for an ECO stage on the routed database, which is not written yet.
-- Two mutants survive (`runs/mutants-2.rst`), and no test has been found that shows either at the ports.
+- Gate simulation of the final netlist fails in `test=reset_all` (above). A fix belongs in the bench, which cannot tell the RTL from a netlist under the sign-off command's rules for benches.
+- Mutant 23 (`u_packet_control.busy` stuck at 0) survives, and the proof that would show it equivalent did not finish (`runs/mutants-3.rst`).
+- The skew of `clk_core` at SS is 2 ps inside its limit, and shift hold at FF 2.3 ps. A later change to the tree or the repair margins should be judged against both.
+
+Run records are in `runs/` (table in `runs/runs.rst`).
 
 ## Layout of the repository
 
@@ -67,6 +75,6 @@ The test command is `make test`, which `.ci/run` calls (with `-k`, so that every
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 
-Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the flow to GDS (about 2.5 hours at 5 to 8 threads, most of it in detailed routing, which needs about 25 GB); `make views` writes the hand-off views; `make own-checks` runs the own checks on the final database; `make signoff` does all of that and runs the whole sign-off.
+Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the flow to GDS (2.1 hours at `NUM_THREADS=12` in run route-3, 74 minutes of it in detailed routing, which peaked at 29 GB); `make views` writes the hand-off views; `make own-checks` runs the own checks on the final database; `make signoff` does all of that, runs the whole sign-off (37 minutes in run route-3) and reads the hand-off views with their own check. Pin the thread count (`NUM_THREADS=12` for release 1.0), so that a rerun repeats the release.
 
 Make `build/` a link to a folder outside the work tree before building.
