@@ -69,7 +69,7 @@ Liberty function, and LVT and SLVT cells use the RVT models.
 Clock tree
 ----------
 
-We time functional mode at SS and at FF with propagated clocks, after setting
+We time functional mode at SS, TT and FF with propagated clocks, after setting
 ``clock_tree_built`` and reading ``constraints/func.sdc``. The sinks are the
 clock pins of all registers and every macro input that a clock reaches, so the
 SRAM clock pins are counted. Clock gates are part of the tree, and a sink under a
@@ -79,7 +79,17 @@ arrival at its sinks, and the insertion delay is the latest arrival. Both ends
 of the skew use the late arrival, so the difference between early and late slew
 propagation is not counted as skew. The figures are taken without the 5% OCV derates, because the timing budget carries
 the derate on a line of its own. The limits are 80 ps of skew and 350 ps of
-insertion delay in every domain at both corners.
+insertion delay in every domain at every corner.
+
+Insertion delay counts from the clock port. The arrival at the port's first
+load is taken off every sink's arrival, so the delay of the driving cell that
+the constraints put on the port, which belongs to the chip, is not counted.
+The flow's clock report counts differently: from the clock edge at the port,
+with that driving cell, and with the 5% OCV derate. On the final database of
+run route-3 at SS the check reads 314.1 ps for ``clk_core`` with the port's
+first load at 22.4 ps, and the flow report reads 353.5 ps, within 0.2 ps of
+(314.1 + 22.4) x 1.05. The specification's limit applies to the check's figure, since
+it is a figure of the block's own tree.
 
 SLVT share
 ----------

@@ -165,7 +165,7 @@ the requirements and that section alone. The rows and what was done:
      - high
      - The always-on branch is balanced at the mean of its port registers, not
        at the branch mean.
-     - sign-off ``clocks:port_skew`` at SS, TT and FF, run route-2
+     - sign-off ``clocks:port_skew`` at SS, TT and FF, run route-3
    * - 17
      - The 350 ps insertion limit has no segment budget. Leg, root cells, four
        to five tree levels and a leaf cell add up to 310 to 370 ps at SS.
@@ -173,7 +173,7 @@ the requirements and that section alone. The rows and what was done:
      - Root cells, tree buffers, gate clones, cluster and macro buffers are
        SLVT, and insertion is reported per branch in the clock tree table of
        the run record.
-     - own clock tree check at SS, TT and FF, run route-2
+     - own clock tree check at SS, TT and FF, run route-3
    * - 18
      - Cluster buffers and clone sizes set after the tree builder break its
        balance: a small clone and a full cluster on one leaf differ by about
@@ -182,39 +182,39 @@ the requirements and that section alone. The rows and what was done:
      - Clones are split by span (20 um) as well as by count and are at least
        ``ICGx2``. A leaf balance step pads early leaf nets after all leaf cells
        are in place, measured at the registers.
-     - own clock tree check, run route-2
+     - own clock tree check, run route-3
    * - 19
      - A ``BUFx6f`` on a 25 fF SRAM clock pin takes 47 ps at SS, so the SRAM
        clocks late and its 50 ps input hold needs more delay cells.
      - medium
      - The SRAM clock buffer is a ``BUFx12``. SRAM input hold is met by delay
        cells as the hold budget plans.
-     - sign-off hold at FF, own hold-buffer check, run route-2
+     - sign-off hold at FF, own hold-buffer check, run route-3
    * - 20
      - Padding set at SS does not hold at FF, since wire delay does not scale
        with the cells.
      - medium
      - Not changed. Skew and branch means are judged at SS, TT and FF.
-     - own clock tree check at FF, run route-2
+     - own clock tree check at FF, run route-3
    * - 21
      - Paths between branches share only the leg and the mux, so OCV on the
        unshared clock path costs 16 to 26 ps of hold.
      - medium
      - Hold is repaired at SS and FF in the flow, with the derates on.
-     - sign-off hold, run route-2
+     - sign-off hold, run route-3
    * - 22
      - The register-enable gates from synthesis have ``SE`` tied low, so their
        registers would not shift.
      - high
      - No fault: the scan stage joins every gate's ``SE`` to ``scan_en``.
-     - own scan shift check, run route-2
+     - own scan shift check, run route-3
    * - 23
      - In shift the MAC and APB legs padded to the core tree's mean can still
        miss the latest domain, and the scan clock legs differ in length.
      - medium
      - Every leg, the core's too, is padded to the latest domain's mean. What is
        left is repaired with delay cells.
-     - sign-off hold in shift, run route-2
+     - sign-off hold in shift, run route-3
    * - 24
      - ``clk_cnc`` wakes two edges after a coefficient is taken, so the first
        word could be lost.
@@ -227,4 +227,4 @@ the requirements and that section alone. The rows and what was done:
        power against the 15% limit.
      - medium
      - No cluster buffers on the always-on branch or the MAC and APB trees.
-     - own idle power check, run route-2
+     - own idle power check, run route-3

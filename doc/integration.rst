@@ -7,9 +7,9 @@ and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
 time and scan on the north edge. The port-level rules are in the Interface
 document and the design behind them in the specification.
 
-Each measured figure below names its run. Run route-1 is the first database
-taken to GDS (RTL of commit 25925da), and its run record holds the report lines
-behind it. A cell that names the next routed run has no committed figure yet.
+Each measured figure below names its run. Run route-3 is the database of
+release 1.0 (RTL of commit 25925da), and its run record holds the report lines
+behind it.
 
 Outline and pins
 ----------------
@@ -33,7 +33,7 @@ group inside it. West and east regions split the logic strip above the bank row
      - layer
      - ports
      - region (um)
-     - placed in route-1 (um)
+     - placed in route-3 (um)
    * - west
      - M4
      - ``rx_clk_a``, ``rx_rst_a_n``, ``s_axis_a_*``
@@ -139,7 +139,7 @@ pitch of 0.078 um, because the default arrays break the cut spacing of V6 and
 V7. The SRAM supply rails run on M4 and are crossed by the M5 mesh, with a 2 um
 halo around every macro.
 
-In route-1 the block has 8 ``VDD`` and 8 ``VSS`` straps on M8, each across the
+In route-3 the block has 8 ``VDD`` and 8 ``VSS`` straps on M8, each across the
 core width (x = 2.16 to 248.94 um). ``VDD`` straps are centred at y = 9.76 + 21.6
 k um and ``VSS`` straps at y = 6.16 + 21.6 k um, for k = 0 to 7.
 
@@ -151,12 +151,14 @@ k um and ``VSS`` straps at y = 6.16 + 21.6 k um, for k = 0 to 7.
      - value
      - run
    * - static IR drop, limit 3% per rail
-     - not measured yet
-     - next routed run (in route-1 the IR step did not run, because the power
-       step stopped on the split netlist ports)
+     - 2.55% (17.8 mV), worst rail
+     - route-3
    * - idle standard-cell power at TT, limit 15% of full load
-     - 14.39% (1.888 mW against 13.125 mW)
-     - route-1
+     - 13.97% (2.956 mW against 21.161 mW)
+     - route-3
+   * - power in the sign-off workload at TT
+     - 90.0 mW, of which 69.0 mW in the SRAMs
+     - route-3
 
 The block is flat, so its IR limit of 3% per rail is taken whole at this level,
 measured from its M8 straps as ideal supplies. The macros count at full load
@@ -217,36 +219,45 @@ skew per domain.
 
 Insertion delay is the latest rising arrival at any sink, SRAM clock pins
 included, from the block's own clock tree check with extracted parasitics and
-without the OCV derates. That check times SS and FF.
+without the OCV derates. It counts from the clock port's first load, so the
+chip's own drive of the pin comes on top (10 to 23 ps with the constraints'
+``BUFx2`` driver). Skew is the latest minus the earliest arrival. All figures
+are from run route-3.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 28 28 28
 
    * - clock
-     - SS
-     - FF
+     - SS insertion / skew (ps)
+     - TT insertion / skew (ps)
+     - FF insertion / skew (ps)
    * - ``clk_core``
-     - 434.6 ps, over the limit (route-1)
-     - within 350 ps (route-1)
+     - 314.1 / 78.0
+     - 240.2 / 60.7
+     - 201.6 / 52.5
    * - ``rx_clk_a``
-     - within 350 ps (route-1)
-     - within 350 ps (route-1)
+     - 213.1 / 48.5
+     - 157.8 / 36.8
+     - 127.8 / 30.7
    * - ``rx_clk_b``
-     - within 350 ps (route-1)
-     - within 350 ps (route-1)
+     - 227.4 / 58.1
+     - 168.5 / 44.5
+     - 137.3 / 38.0
    * - ``pclk``
-     - within 350 ps (route-1)
-     - within 350 ps (route-1)
+     - 180.0 / 19.3
+     - 135.1 / 18.2
+     - 111.2 / 18.3
 
-The route-1 record gives a figure only where the check missed its limit, so the
-next routed run will fill the cells that read "within 350 ps". In route-1 the
-``clk_core`` skew is 152.0 ps at SS and 93.9 ps at FF, and the MAC and APB
-clocks meet both limits. The flow's own clock report reads a lower
-core insertion on the same parasitics (319 ps at the latest sink at SS), and
-the two readings are not yet reconciled, so the check's figure stands. With
-placement parasitics, the MAC and APB trees reached 280 to 300 ps at SS in run
-cts-4.
+For balancing at the chip level, the mean arrival at the port registers is
+what the port budgets count from. Sign-off's clock arrivals of run route-3, at
+the clock port with its driver, are 304.2, 230.6 and 190.9 ps for ``clk_core``
+at SS, TT and FF, 222.1, 161.6 and 128.7 ps for ``rx_clk_a``, 234.1, 170.6 and
+136.3 ps for ``rx_clk_b``, and 188.2, 136.4 and 108.6 ps for ``pclk``. The
+Liberty models of the block carry these latencies.
+
+The ``clk_core`` skew at SS is 2 ps inside its limit. Its earliest sink is in
+the concealment branch at every corner.
 
 Port budgets
 ------------
@@ -364,7 +375,7 @@ The block has full scan with 16 chains on ``scan_in[15:0]`` and
 at 1. Each chain stays within one clock tree, so there are no lock-up latches.
 Every hop through an ``SDFHx1`` inverts, because the cell has only QN, so a chain
 returns its pattern inverted when its count of inversions is odd. The lengths
-and inversions below come from the own scan shift check on the route-1
+and inversions below come from the own scan shift check on the route-3
 database, which traced every chain and shifted 256 bits or more through it.
 
 .. list-table::
@@ -377,8 +388,8 @@ database, which traced every chain and shifted 256 bits or more through it.
      - pattern returned inverted
    * - 0 to 12
      - ``clk_core``
-     - 1,040 (1,041 on chains 3 and 9)
-     - chains 3 and 9
+     - 1,040 on even chains, 1,039 on odd chains
+     - odd chains (1 to 11)
    * - 13
      - ``rx_clk_a``
      - 1,865
@@ -499,11 +510,26 @@ macros as the kit does.
 Open at hand-off
 ----------------
 
-The block is not signed off. Every miss stands in the sign-off pending list with
-its figure. Those that concern the chip are:
+The block is not signed off. Its sign-off verdict in run route-3 is open on one
+item, which stands in the sign-off pending list. The bench's reset test expects
+``scan_out`` low in shift mode, as in the RTL, and fails on the final netlist,
+whose chains shift there. The defect is in the bench, and nothing of it reaches
+the chip.
 
-* ``clk_core`` insertion delay and skew over their limits, as above (route-1).
-* Port-register clock skew of ``clk_core`` at 80.0 ps at SS against a window of
-  44.4 ps, because the always-on branch is shallower than the packet branch
-  (route-1).
-* Static IR drop and the sign-off power figure not measured (route-1).
+Margins that the chip should know, all from run route-3:
+
+* ``clk_core`` skew at SS is 78.0 ps against 80 ps.
+* Hold in shift at FF is met by 2.3 ps, and in functional mode at FF by 11.0 ps.
+  Flat timing at the top will read hold inside a block a few ps worse than the
+  block alone, so the chip's own margin should cover that.
+* Setup in functional mode at SS is met by 9.4 ps.
+
+We read the views as an integrator would with the views check (Own sign-off
+checks, Hand-off views). In run route-3 the abstract has 620 signal pins, 452
+on M4 (154 west, 298 east) and 168 on M5 (north), and every pin matches a port
+of the final netlist by name and direction. Each Liberty model has the same
+pins. The models write ``VDD`` and ``VSS`` as plain input pins, not as
+``pg_pin`` groups, and in functional mode 47 non-clock ports have no arc: the
+reset pins (no hold check), ``scan_en`` and ``test_mode`` (held at 0),
+``scan_clk``, and input bits that the block does not use (``apb_paddr[1:0]``,
+``ptp_time_ns`` outside bits [14:3], and bit 0 of each ``tkeep``).

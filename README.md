@@ -4,7 +4,7 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/route-3.png" width="600" alt="Routed borneo_djr: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above">
 
-The block is **not signed off**. Release 1.0 is the database of run route-3 (RTL of 25925da, flow of 71ed0fc, `make signoff NUM_THREADS=12` from an empty build folder). Its sign-off verdict is SIGNOFF OPEN: every check passes but one gate simulation of the final netlist, which stands in `signoff/pending`. That test expects the scan outputs low in shift mode, as they are in the RTL. The stitched netlist shifts its chains there, so the defect is in the bench, and the failing test stays in as a listed miss. Every own check passes on the same database.
+The block is **not signed off**. Release 1.0 is commit 4d27ce3 (RTL of 25925da, flow of 71ed0fc) with the database of run route-3, built by `make signoff NUM_THREADS=12` from an empty build folder. Later commits change documents only. Its sign-off verdict is SIGNOFF OPEN: every check passes but one gate simulation of the final netlist, which stands in `signoff/pending`. That test expects the scan outputs low in shift mode, as they are in the RTL. The stitched netlist shifts its chains there, so the defect is in the bench, and the failing test stays in as a listed miss. Every own check passes on the same database.
 
 ## Targets and measured results
 
