@@ -242,6 +242,13 @@ them. Ports without arcs are listed, not judged, since the SDC leaves some
 unconstrained on purpose (resets without a hold check, the mode pins under case
 analysis).
 
+The models themselves are written without the SDC's input driving cell, so
+that the integrator's own driver is the only one counted: the view script reads
+a run-time copy of the mode's SDC without its ``set_driving_cell`` commands
+(``set_drive 0`` after them does not take the cell off in OpenSTA), and stops
+before writing if any input still has a slew of its own at the port. Given the
+SDC unchanged on the ECO 1 database, it stopped on 346 inputs.
+
 A missing or empty view, a construct the reader does not know (a pin port
 given as a via, an unknown timing type), a truncated file, or a pin that one
 view has and another lacks ends in ``CHECK FAIL``. On a LEF with one pin taken

@@ -7,9 +7,15 @@ and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
 time and scan on the north edge. The port-level rules are in the Interface
 document and the design behind them in the specification.
 
-Each measured figure below names its run. Run route-3 is the database of
-release 1.0 (RTL of commit 25925da), and its run record holds the report lines
-behind it.
+The block handed over is release 1.2: release 1.1's routed database with
+ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2), placement
+and clock tree unchanged. Each measured figure below names its run. Run route-3
+is the database of release 1.0 (RTL of commit 25925da); run release-1.1 built
+release 1.1 again from nothing and repeated every figure of route-3 to the last
+digit, so a figure from route-3 holds for release 1.1. Runs eco1-1 and
+release-1.2 are release 1.2 (the same database built twice), and a figure that
+ECO 1 does not change is given from route-3. Each run record holds the report
+lines behind its figures.
 
 Outline and pins
 ----------------
@@ -221,8 +227,11 @@ Insertion delay is the latest rising arrival at any sink, SRAM clock pins
 included, from the block's own clock tree check with extracted parasitics and
 without the OCV derates. It counts from the clock port's first load, so the
 chip's own drive of the pin comes on top (10 to 23 ps with the constraints'
-``BUFx2`` driver). Skew is the latest minus the earliest arrival. All figures
-are from run route-3.
+``BUFx2`` driver). Skew is the latest minus the earliest arrival. The figures
+are release 1.2's, from run eco1-1; ECO 1 rerouted pieces of 44 clock nets
+near its new cells and left the tree's cells and places as they were, so the
+figures moved by 1.3 ps at most (release 1.1, run route-3: ``clk_core`` 314.1 /
+78.0, 240.2 / 60.7 and 201.6 / 52.5 ps).
 
 .. list-table::
    :header-rows: 1
@@ -233,28 +242,70 @@ are from run route-3.
      - TT insertion / skew (ps)
      - FF insertion / skew (ps)
    * - ``clk_core``
-     - 314.1 / 78.0
-     - 240.2 / 60.7
-     - 201.6 / 52.5
+     - 314.8 / 77.9
+     - 240.8 / 60.7
+     - 202.1 / 52.5
    * - ``rx_clk_a``
-     - 213.1 / 48.5
-     - 157.8 / 36.8
-     - 127.8 / 30.7
+     - 213.3 / 48.3
+     - 157.9 / 36.5
+     - 127.9 / 30.4
    * - ``rx_clk_b``
-     - 227.4 / 58.1
-     - 168.5 / 44.5
-     - 137.3 / 38.0
+     - 227.4 / 57.5
+     - 168.5 / 44.0
+     - 137.3 / 37.5
    * - ``pclk``
-     - 180.0 / 19.3
-     - 135.1 / 18.2
-     - 111.2 / 18.3
+     - 181.3 / 19.4
+     - 135.9 / 18.2
+     - 111.8 / 18.3
 
 For balancing at the chip level, the mean arrival at the port registers is
 what the port budgets count from. Sign-off's clock arrivals of run route-3, at
 the clock port with its driver, are 304.2, 230.6 and 190.9 ps for ``clk_core``
 at SS, TT and FF, 222.1, 161.6 and 128.7 ps for ``rx_clk_a``, 234.1, 170.6 and
-136.3 ps for ``rx_clk_b``, and 188.2, 136.4 and 108.6 ps for ``pclk``. The
-Liberty models of the block carry these latencies.
+136.3 ps for ``rx_clk_b``, and 188.2, 136.4 and 108.6 ps for ``pclk``.
+
+The Liberty models carry the block's own latency, without that driver: their
+clock tree and clock-to-output arcs are tables of the transition at the pin and
+start from the clock edge at the pin, so the chip's tool counts its own drive
+of the pin once. Release 1.2's models (run release-1.2) give these clock tree
+arcs for the smallest transition in their tables, min / max with the 5% OCV
+derate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - clock (mode)
+     - SS min / max (ps)
+     - TT min / max (ps)
+     - FF min / max (ps)
+   * - ``clk_core`` (func)
+     - 212.0 / 303.8
+     - 163.9 / 234.4
+     - 138.1 / 198.1
+   * - ``rx_clk_a`` (func)
+     - 145.7 / 201.8
+     - 109.2 / 151.1
+     - 89.4 / 123.8
+   * - ``rx_clk_b`` (func)
+     - 151.2 / 216.2
+     - 112.7 / 161.8
+     - 92.1 / 133.2
+   * - ``pclk`` (func)
+     - 140.9 / 169.9
+     - 104.2 / 129.3
+     - 84.4 / 107.8
+   * - ``scan_clk`` (shift)
+     - 334.3 / 452.1
+     - 232.7 / 325.1
+     - 176.9 / 253.6
+
+Models written before commit b7aea1d counted the constraints' ``BUFx2``
+driver into every arc, because ``set_drive 0`` did not take the SDC's driving
+cell off. On release 1.2's database those models put the ``clk_core`` tree
+33 ps later at SS and 14 ps later at FF, and their hold requirements at FF up
+to 13 ps lower, so a chip timed with them would read the block's hold too
+well. Use only models from b7aea1d on.
 
 The ``clk_core`` skew at SS is 2 ps inside its limit. Its earliest sink is in
 the concealment branch at every corner.
@@ -519,26 +570,29 @@ macros as the kit does.
 Open at hand-off
 ----------------
 
-The block is not signed off. Its sign-off verdict in run route-3 is open on one
-item, which stands in the sign-off pending list. The bench's reset test expects
-``scan_out`` low in shift mode, as in the RTL, and fails on the final netlist,
-whose chains shift there. The defect is in the bench, and nothing of it reaches
-the chip.
+Release 1.2 is signed off: the sign-off command gives SIGNOFF PASS on the
+block's release configuration and on ECO 1's (run release-1.2), and nothing
+stands in the sign-off pending list.
 
-Margins that the chip should know, all from run route-3:
+Margins that the chip should know, release 1.2 (run eco1-1):
 
-* ``clk_core`` skew at SS is 78.0 ps against 80 ps.
-* Hold in shift at FF is met by 2.3 ps, and in functional mode at FF by 11.0 ps.
-  Flat timing at the top will read hold inside a block a few ps worse than the
-  block alone, so the chip's own margin should cover that.
-* Setup in functional mode at SS is met by 9.4 ps.
+* ``clk_core`` skew at SS is 77.9 ps against 80 ps (78.0 in release 1.1).
+* Hold in shift at FF is met by 2.3 ps (+2.256), and in functional mode at FF
+  by 11.0 ps. Flat timing at the top will read hold inside a block a few ps
+  worse than the block alone, so the chip's own margin should cover that.
+* Setup in functional mode at SS is met by 9.6 ps (9.4 in release 1.1).
+* Capture cycles (``test_mode`` 1, ``scan_en`` 0) are neither timed at
+  sign-off nor simulated.
 
 We read the views as an integrator would with the views check (Own sign-off
-checks, Hand-off views). In run route-3 the abstract has 620 signal pins, 452
+checks, Hand-off views). In run route-3, and again in run release-1.2 on
+release 1.2's views, the abstract has 620 signal pins, 452
 on M4 (154 west, 298 east) and 168 on M5 (north), and every pin matches a port
 of the final netlist by name and direction. Each Liberty model has the same
 pins. The models write ``VDD`` and ``VSS`` as plain input pins, not as
-``pg_pin`` groups, and in functional mode 47 non-clock ports have no arc: the
-reset pins (no hold check), ``scan_en`` and ``test_mode`` (held at 0),
-``scan_clk``, and input bits that the block does not use (``apb_paddr[1:0]``,
-``ptp_time_ns`` outside bits [14:3], and bit 0 of each ``tkeep``).
+``pg_pin`` groups. In functional mode release 1.1's models have 47 non-clock
+ports without an arc: the reset pins (no hold check), ``scan_en`` and
+``test_mode`` (held at 0), ``scan_clk``, and input bits that the block does not
+use (``apb_paddr[1:0]``, ``ptp_time_ns`` outside bits [14:3], and bit 0 of
+each ``tkeep``). Release 1.2's have 63 (run release-1.2): the same 47 and the
+16 ``scan_out`` bits, which the AND with ``test_mode`` holds at 0 there.

@@ -321,12 +321,17 @@ What failed on the way
 What was not checked
 --------------------
 
-- ``make signoff`` was not run as one command. Its ECO steps ran one by one on
-  the build of run release-1.1: ``make eco1-views``, the sign-off run with
-  ``--record`` (whose only failure was the stale ``except`` list), the
-  ``--only frozen,goals`` run with the corrected list, the ``--release`` run,
-  ``make eco1-checks`` and the views check. The plain sign-off run without
-  ``--record`` has not run with the final configuration.
+- ``make signoff`` was not run as one command in this run. Its ECO steps ran
+  one by one on the build of run release-1.1: ``make eco1-views``, the
+  sign-off run with ``--record`` (whose only failure was the stale ``except``
+  list), the ``--only frozen,goals`` run with the corrected list, the
+  ``--release`` run, ``make eco1-checks`` and the views check. Run release-1.2
+  later ran ``make signoff`` as one command from a clean checkout, with the
+  plain sign-off run on the final configuration, and repeated this run's
+  database byte for byte (``release-1.2.rst``).
+- The Liberty models of this run counted the constraints' input driving cell
+  into their arcs (``release-1.2.rst``); release 1.2's models are those of run
+  release-1.2.
 - ``eco/route.tcl`` repeats the detailed route and marker count of
   ``flow/eco_route.tcl`` (17 lines), which stays as release 1.1 built it.
 

@@ -122,6 +122,15 @@ Runs
      - 0
      - 0 router markers, DRC clean
      - 11,971 routed
+   * - release-1.2
+     - b7aea1d
+     - one ``make signoff`` from a clean checkout: release 1.1 and ECO 1 to GDS and views, both sign-off configurations, own checks and views check on both, then ``--release`` on the ECO's (release 1.2)
+     - +9.4 (1.1), +9.6 (1.2), sign-off
+     - 0
+     - +2.3 shift FF, +11.0 func FF
+     - 0
+     - 0 router markers, DRC clean
+     - 11,969 (1.1), 11,971 (1.2)
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -133,4 +142,5 @@ Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 ``synthesis-streams.rst`` (synth-ns2 to synth-ns4), ``place-6.rst`` (place-5 and
 place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``route-3.rst`` (with ``route-3-hold-buffers.rst`` and
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
-``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``.
+``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
+``release-1.2.rst``.

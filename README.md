@@ -4,16 +4,16 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/eco1.png" width="600" alt="borneo_djr after ECO 1: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 32 cells of ECO 1 framed in red at the north edge and among the APB registers">
 
-The block is **signed off**: both releases below give SIGNOFF PASS, and `--release` passes on each. Both come from one clean build (an empty build folder, `NUM_THREADS=12`), in runs release-1.1 and eco1-1 (`runs/release-1.1.rst`, `runs/eco1.rst`). `make signoff` was not run as one command on it: its steps (the flow and views, the ECO and its views, each sign-off run, the own checks and the views check) were run one by one, because the ECO was built a second time in between and no two sign-off runs fit in memory together.
+The block is **signed off**. One `make signoff NUM_THREADS=12` on a clean checkout of release 1.2's commit, with an empty build folder, built release 1.1 and ECO 1, gave SIGNOFF PASS on both configurations and passed every own check and the views check on both databases, and exited 0 after 3 h 35 min (run release-1.2, `runs/release-1.2.rst`); `--release` on the ECO's configuration then passed on the same build. Its databases and netlists are byte for byte those of runs release-1.1 and eco1-1 (`runs/release-1.1.rst`, `runs/eco1.rst`), which signed off release 1.1 and ECO 1 first, step by step.
 
-- **Release 1.2** is commit 1f8d4e5: release 1.1 with ECO 1 on its routed database. Each `scan_out` bit leaves through an AND with `test_mode` ahead of its port buffer, so it is 0 in functional mode and passes its chain in shift and capture; the ID register reads `32'h444A_5202`. Placement and clock tree are those of release 1.1 (sign-off's frozen check: 0 cells moved, 32 added, 11 removed). Its sign-off configuration is `signoff/borneo_djr_eco1.toml`: SIGNOFF PASS with 30 checks passed under `--release`. The hand-off views (`make eco1-views`) are release 1.2's.
-- **Release 1.1** is commit 2182f70, the release database of release 1.0 (RTL 25925da, the same flow and constraints) with the bench's reset test corrected at f588efa. `signoff/borneo_djr.toml` gives SIGNOFF PASS with 29 checks passed (28 where `../shared` is absent and the lock check has nothing to read), and `--release` passes. Every recorded figure equals release 1.0's (run route-3).
+- **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 on its routed database. Each `scan_out` bit leaves through an AND with `test_mode` ahead of its port buffer, so it is 0 in functional mode and passes its chain in shift and capture; the ID register reads `32'h444A_5202`. Placement and clock tree are those of release 1.1 (sign-off's frozen check: 0 cells moved, 32 added, 11 removed). Its sign-off configuration is `signoff/borneo_djr_eco1.toml`: SIGNOFF PASS with 30 checks passed under `--release`. The hand-off views (`make eco1-views`) are release 1.2's. Its Liberty models are written without the constraints' input driving cell (fixed at b7aea1d; earlier models counted that driver into every arc, 33 ps of clock latency at SS and 14 at FF, which would hide hold at the top), so the database is eco1-1's (commit 1f8d4e5) and only the models changed.
+- **Release 1.1** is commit 2182f70, the release database of release 1.0 (RTL 25925da, the same flow and constraints) with the bench's reset test corrected at f588efa. `signoff/borneo_djr.toml` gives SIGNOFF PASS with 29 checks passed (28 where `../shared` is absent and the lock check has nothing to read), and `--release` passes. Every recorded figure equals release 1.0's (run route-3). Its Liberty models as written at 2182f70 count the driving cell into their arcs; `make views` from b7aea1d on writes them without it.
 
 Release 1.0 (commit 4d27ce3, run route-3) had one open item, a bench expectation that the netlist's `scan_out` is 0 in shift mode; the bench now checks what the interface defines for both the RTL and the netlist.
 
 ## Targets and measured results
 
-Every figure is release 1.2's, from run eco1-1, unless another run is named.
+Every figure is release 1.2's, from run release-1.2 (each equal to run eco1-1's), unless another run is named.
 
 | target | limit | measured | source | state |
 | --- | --- | --- | --- | --- |
@@ -47,11 +47,11 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 ## What is open
 
-- `make signoff` has not been run as one command on a clean build; its steps were, one by one (above), except that the ECO's plain sign-off run stands as a `--record` run (which failed only on a stale `[frozen]` exception list, since corrected) and a `--release` run with the corrected list. One `make signoff NUM_THREADS=12` from an empty build folder takes about three and a half hours on this machine.
 - `eco/route.tcl` repeats the detailed route and marker count of `flow/eco_route.tcl` (17 lines), which stays as release 1.1 built it.
 - Mutant 23 (`u_packet_control.busy` stuck at 0) survives both benches. Two proofs that would show it equivalent stayed undecided (`runs/mutants-3.rst`, `runs/mutants-4.rst`). At a release only the design's own bench counts: 28 of 30 mutants caught (bar 85%), with mutant 19 caught only by the second bench.
 - Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit in release 1.2 (78.0 in release 1.1), and shift hold at FF is +2.256 ps (+2.303 in release 1.1). A later change to the tree or the repair margins should be judged against both.
 - Capture cycles (`test_mode` 1, `scan_en` 0) are not timed at sign-off and not simulated, in either release.
+- Liberty models written before b7aea1d (release 1.1 as built at 2182f70, run eco1-1) count the constraints' input driving cell into every arc; only models from b7aea1d on are fit for hand-off. The views check reads the models' pins and arcs but times no chip against them.
 
 Run records are in `runs/` (table in `runs/runs.rst`).
 
@@ -86,6 +86,6 @@ The test command is `make test`, which `.ci/run` calls (with `-k`, so that every
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 
-Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes the ECO's views; `make signoff` builds both, runs the sign-off command, the own checks and the views check on the release and then on the ECO (each sign-off run takes about 30 minutes and 14 to 20 GB, so they run one after the other). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.2), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
+Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes the ECO's views; `make signoff` builds both, runs the sign-off command, the own checks and the views check on the release and then on the ECO (each sign-off run takes about 30 minutes and 14 to 20 GB, so they run one after the other; 3 h 35 min in all at `NUM_THREADS=12` in run release-1.2). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.2), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
 
 Make `build/` a link to a folder outside the work tree before building.
