@@ -240,7 +240,7 @@ the requirements and that section alone. The rows and what was done:
      - medium
      - Only the ECO's configuration compares ``scan_out``. The release
        configuration is unchanged.
-     - ``make signoff``, both configurations, run eco1-1
+     - sign-off of both configurations, runs eco1-1 (step by step) and release-1.2 (one ``make signoff``)
    * - 27
      - The interface still gives the ID as ``32'h444A_5201`` and ``scan_out``
        as toggling in functional mode, and the port budget text names no logic

@@ -49,7 +49,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 - `eco/route.tcl` repeats the detailed route and marker count of `flow/eco_route.tcl` (17 lines), which stays as release 1.1 built it.
 - Mutant 23 (`u_packet_control.busy` stuck at 0) survives both benches. Two proofs that would show it equivalent stayed undecided (`runs/mutants-3.rst`, `runs/mutants-4.rst`). At a release only the design's own bench counts: 28 of 30 mutants caught (bar 85%), with mutant 19 caught only by the second bench.
-- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit in release 1.2 (78.0 in release 1.1), and shift hold at FF is +2.256 ps (+2.303 in release 1.1). A later change to the tree or the repair margins should be judged against both.
+- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit in release 1.2 (78.0 in release 1.1), and shift hold at FF is +2.256 ps (+2.303 in release 1.1). A later change to the tree or the repair margins should be judged against both. Flat timing of a chip on this kit has read hold inside a block 4 to 6 ps worse than the block alone, more than the shift hold margin, so the chip's flat timing of shift mode may show misses that the block's sign-off does not; functional hold at FF (+11.0 ps) leaves room for that.
 - Capture cycles (`test_mode` 1, `scan_en` 0) are not timed at sign-off and not simulated, in either release.
 - Liberty models written before b7aea1d (release 1.1 as built at 2182f70, run eco1-1) count the constraints' input driving cell into every arc; only models from b7aea1d on are fit for hand-off. The views check reads the models' pins and arcs but times no chip against them.
 
