@@ -4,13 +4,14 @@ SHELL       := /bin/bash
 NUM_THREADS ?= 6
 SIGNOFF     := signoff run signoff/borneo_djr.toml
 
-.PHONY: all test bench reset-x early signoff own-checks model-test clean
+.PHONY: all test bench reset-x early signoff release-signoff own-checks model-test clean
 
 all: place
 
 include flow/flow.mk
 include flow/views.mk
 include eco/eco1.mk
+include eco/eco2.mk
 include model/model.mk
 
 # CHECKS RUN ON EVERY LANDING
@@ -45,16 +46,20 @@ own-checks: $(CHECK_DB)
 	exit $$status
 
 # FULL SIGN-OFF
-# The release flow to GDS and its views, then ECO 1 on the released database.
-# The command and the own checks run on both before the target reports a
-# failure. The views handed over are the ECO's.
-signoff: views eco1-views
+# The release flow to GDS and its views, ECO 1 on the released database and
+# ECO 2 on ECO 1's, each with its views. The sign-off is release 1.3's: the
+# command, the own checks with the capture simulation, and the views check,
+# all run before the target reports a failure. Release 1.1 and ECO 1 keep
+# targets of their own.
+signoff: views eco1-views eco2-views
+	@$(MAKE) --no-print-directory eco2-signoff
+
+release-signoff: views
 	@status=0; \
 	$(SIGNOFF) --out build/signoff/full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	checks/views/run.sh --views $(VIEWS_OUT) --out build/checks/views || status=1; \
-	$(MAKE) --no-print-directory eco1-signoff || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco1 build/signoff build/model build/checks
+	rm -rf build/flow build/eco1 build/eco2 build/signoff build/model build/checks

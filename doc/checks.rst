@@ -21,6 +21,12 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
      - ``checks/scan_shift/run.sh --db build/flow/final.odb --out build/checks/scan_shift``
      - ``--netlist``, ``--synchronizers``, ``--check-bits``, ``--seed``,
        ``--functional-cycles``
+   * - scan capture
+     - ``checks/scan_capture/run.sh --db build/eco2/final.odb --out build/checks/eco2/scan_capture``
+     - ``--netlist``, ``--patterns``, ``--seed``
+   * - scan enable
+     - ``checks/scan_enable/run.sh --db build/eco2/final.odb --out build/checks/eco2/scan_enable``
+     - ``--input-max``, ``--input-min`` (ps)
    * - clock tree
      - ``checks/clock_tree/run.sh --db build/flow/final.odb --out build/checks/clock_tree``
      - ``--skew-limit``, ``--insertion-limit`` (ps)
@@ -29,7 +35,7 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
      - ``--limit`` (%)
    * - hold buffers
      - ``checks/hold_buffers/run.sh --db build/flow/final.odb --out build/checks/hold_buffers``
-     - ``--limit`` (%)
+     - ``--limit`` (%), ``--modes``
    * - idle power
      - ``checks/idle_power/run.sh --db build/flow/final.odb --out build/checks/idle_power``
      - ``--netlist``, ``--bench``, ``--design`` (the design description whose RTL the bench runs on first), ``--limit``, ``--min-annotated`` (%)
@@ -38,7 +44,7 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
      - ``--floorplan``, ``--halo`` (um), ``--target`` (%)
    * - hand-off views
      - ``checks/views/run.sh --views build/flow/views --out build/checks/views``
-     - ``--netlist``
+     - ``--netlist``, ``--modes``
 
 Parasitics come from ``extract_parasitics`` with the platform's
 ``rcx_patterns.rules`` on the routed database, or from ``--spef FILE``. On a
@@ -82,6 +88,19 @@ through buffers, inverters and any AND gate whose other input is ``test_mode``,
 which is 1 in shift. ``make signoff`` runs the phase on the ECO 1 database with
 2,000 cycles.
 
+Scan enable
+-----------
+
+Both test modes hold ``scan_en`` by case analysis, so sign-off never times the
+pin itself. We time it at SS, TT and FF with the capture constraints, with
+``scan_en`` left free and given the tester's input delay (1 ns to 4 ns after the
+mean ``scan_clk`` arrival, as for every other input). Its fan-out reaches the
+``SE`` pin of every scan flop and every clock gate, and each must meet setup and
+hold against the next ``scan_clk`` edge, at every corner. The check fails if a
+corner reaches no scan flop or no clock gate, if the corners reach different
+sets, or if an endpoint has no slack. Seen failing once with
+``--input-max 9000`` on release 1.2's database.
+
 Clock tree
 ----------
 
@@ -121,8 +140,9 @@ Hold repair names the buffers that it inserts ``hold<N>``, and we take every
 instance of that name as a hold buffer. The script fails if one of them is not a
 buffer cell. The figure against the limit is the area of all hold buffers over
 the standard-cell area (macros, taps, fillers and decaps excluded), limit 10%.
-We also report which hold buffers each mode and corner needs, for ``func`` and
-``shift`` at SS, TT and FF. Each mode and corner is timed with its own
+We also report which hold buffers each mode and corner needs, at SS, TT and FF
+for each mode that ``--modes`` names (``func`` and ``shift`` by default, and
+``capture`` as well on ECO 2's database). Each mode and corner is timed with its own
 constraints, propagated clocks and parasitics. For every hold buffer we take its
 own early delay (the mean of the rising and falling ``A`` to ``Y`` delays) and
 the hold slack through its output. Buffers in series, where one output feeds

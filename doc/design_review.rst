@@ -10,7 +10,11 @@ come from the review of ECO 1 (scan outputs gated by ``test_mode``, ID
 revision 2), which was given the requirements and the specification's clock,
 scan and register sections. It found no fault in the gate itself and confirmed
 shift, capture, functional mode, every reset, mode changes, the shift budgets
-and the ID change case by case.
+and the ID change case by case. Rows 31 to 40 come from the review of capture
+as a third mode (ECO 2), which was given the requirements, the
+specification's clock, reset, scan and port budget sections, the interface's
+clock, scan and register sections, the capture constraints and the plan with
+release 1.2's capture timing by class.
 
 .. list-table::
    :header-rows: 1
@@ -271,3 +275,103 @@ the requirements and that section alone. The rows and what was done:
      - low
      - The ECO removes the fill first and the final stage places it again.
      - ECO edit report (every gate within 2 um of its port buffer), run eco1-1
+   * - 31
+     - A FIFO word (``u_ingress_fifo_a.mem[6][54]_reg`` into ``rd_data[54]_reg``)
+       is launched through the MAC A tree and captured through the core tree on
+       the same ``scan_clk`` edge. The legs are padded at SS only, so hold at FF
+       is +2.256 ps, which flat timing at the top can read 4 to 6 ps worse. A
+       delay cell on the ``rd_data`` D pin also lengthens the functional path
+       from the read pointer.
+     - medium
+     - ECO 2 repairs capture hold at SS and FF with a 10 ps margin (118 delay
+       cells on 73 endpoints, old cells locked). Before the repair every one of
+       those endpoints had at least 168 ps of functional setup slack at SS,
+       and the ECO's sign-off times ``func`` again at every corner.
+     - capture, shift and func sign-off, run eco2-1
+   * - 32
+     - Under ``scan_clk`` every clock gate follows ``ENA``. The table gives only
+       the worst gate enable, so the root gates might be untimed.
+     - none
+     - Both root gates' ``ENA`` pins are timed in capture (hold +205.8 ps for
+       ``u_gate_pkt`` and +220.3 for ``u_gate_cnc`` at FF, release 1.2).
+     - capture sign-off, runs eco2-1 (before) and eco2-1
+   * - 33
+     - With the chip enables low, the SRAM outputs hold the last functional
+       read, unknown after power-up. Registers that take read data capture a
+       value that no chain loaded, and a simulation that compares them can
+       pass on X against X.
+     - medium
+     - The integration notes name the SRAM outputs as uncontrolled for pattern
+       generation (mask the registers or read the SRAMs first). The capture
+       simulation drives the same values onto the SRAM outputs in the netlist
+       and in the reference, and fails on any X in a compared flop. Their pin
+       figures rest on the typical-only SRAM view and are estimates.
+     - capture simulation, run eco2-1
+   * - 34
+     - The reset class has 11 hold endpoints, fewer than the reset pins of
+       every synchronizer might give, so some ``RESETN`` pins could be
+       untimed.
+     - low
+     - The block has 8 asynchronous reset pins (two flops in each of the four
+       reset synchronizers), all with recovery and removal checks in capture
+       (removal +946 to +1,020 ps at FF). The other 3 are D pins whose worst
+       hold path starts at a reset pin. The capture simulation drives every
+       reset pin with random values.
+     - capture sign-off and capture simulation, run eco2-1
+   * - 35
+     - Between shift and capture only ``scan_en`` changes, and both modes hold
+       it by case analysis, so its own path from the tester to every ``SE`` pin
+       is timed nowhere.
+     - medium
+     - A new own check times ``scan_en`` as a tester input (1 ns to 4 ns) into
+       every scan flop and clock gate at SS, TT and FF. The tree takes about
+       4 ns at SS and leaves 1.5 ns of setup slack. The Interface document
+       gives the sequence of ``scan_en`` and the edges.
+     - scan enable check, run eco2-1
+   * - 36
+     - The shift constraints say the outputs are sampled "4 ns after" the edge,
+       but the output delay of 4 ns is a strobe 4 ns before the next edge. The
+       budgets count from the mean arrival at the registers, not from the
+       tester's pin.
+     - medium
+     - The capture constraints, the specification and the integration notes
+       state the strobe as 4 ns before the next edge, counted from the mean
+       ``scan_clk`` arrival. The shift constraints are frozen with the release,
+       so their comment stays and the integration notes correct it.
+     - document change
+   * - 37
+     - The ECO stage after the capture repair times only ``func`` and
+       ``shift``. A repair there, or rerouting, can take back the capture
+       margin.
+     - medium
+     - Capture is timed again on the ECO stage's database before fill, and the
+       sign-off times all three modes on the final database.
+     - capture timing before fill and capture sign-off, run eco2-1
+   * - 38
+     - The scan flop's ``D`` and ``SI`` checks do not depend on ``SE``, so shift
+       sign-off already times the functional paths under ``scan_clk``, and
+       capture sign-off times ``SI``. Capture timing adds little, and its real
+       risks are in the function and in ``scan_en``.
+     - low
+     - The run record gives this as the reason why capture hold equals shift
+       hold at FF. Capture behaviour rests on the capture simulation and the
+       scan enable check.
+     - capture simulation and scan enable check, run eco2-1
+   * - 39
+     - The 2-flop synchronizers are not scanned, so a capture simulation that
+       loads only the chains leaves them unknown and everything behind them.
+       A zero-delay simulation cannot show the hold paths that the ECO repairs.
+     - low
+     - The capture simulation takes the flops that are on no chain from the
+       chain map and gives them the same random state in the netlist and the
+       reference. It runs without delays, so hold is left to sign-off, and the
+       record says so.
+     - capture simulation, run eco2-1
+   * - 40
+     - The requirements name two modes, and the interface and the reports
+       named only shift as a test mode.
+     - low
+     - The interface gives all three modes and the changes between them. The
+       hold-buffer report gives capture beside ``func`` and ``shift``, and the
+       integration notes say that capture is timed from release 1.3.
+     - hold-buffer check, run eco2-1

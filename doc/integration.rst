@@ -371,8 +371,12 @@ check.
 
 In functional mode each scan port is constrained to half a period of the clock
 of its chain (444 ps for chains 0 to 12, 1,280 ps for chains 13 and 14, 5,000 ps
-for chain 15). In shift mode the tester drives every input from 1 ns to 4 ns
-after the ``scan_clk`` edge and samples the outputs 4 ns after it.
+for chain 15). In shift and capture the tester drives every input, the reset
+pins included, from 1 ns to 4 ns after the ``scan_clk`` edge and strobes every
+output 4 ns before the next edge, both counted from the mean ``scan_clk``
+arrival at the registers. The shift constraints' comment says the outputs are
+sampled "4 ns after" the edge, but their output delay of 4 ns is the strobe
+before the next edge, as stated here.
 
 Resets
 ------
@@ -420,6 +424,12 @@ Modes and scan
      - ``scan_clk`` drives every flip-flop through the root clock muxes, the
        reset synchronizers are bypassed, the clock gates are open and every SRAM
        chip enable is held low
+   * - ``capture``
+     - 1
+     - 0
+     - as in shift, but the clock gates follow their functional enables and
+       every flip-flop takes its functional next state. Each reset pin acts as a
+       synchronous input.
 
 The block has full scan with 16 chains on ``scan_in[15:0]`` and
 ``scan_out[15:0]``, shifted at 100 MHz with ``test_mode`` and ``scan_en`` held
@@ -465,8 +475,26 @@ and passes its chain in shift and capture. In releases 1.0 and 1.1 each bit is
 the last flip-flop of its chain, through a port buffer and no gate, in every
 mode. There it toggles with the traffic in functional mode and drives the wire
 to the chip's test controller, so the chip should not take it as a static
-level. Only shift is a constrained test mode, so capture cycles (``test_mode``
-1, ``scan_en`` 0) are not timed at sign-off.
+level.
+
+The block supports stuck-at capture on ``scan_clk`` at 100 MHz, one capture
+pulse between a load and an unload, as the Interface document describes. It
+has no at-speed capture, so transition-delay patterns cannot be applied to it.
+From release 1.3 capture is a timed mode with constraints of its own
+(``capture.sdc``), signed off at SS, TT and FF, and the Liberty models come for
+``func``, ``shift`` and ``capture`` at each corner. Releases 1.0 to 1.2 time
+only ``func`` and ``shift``. Their capture timing was measured afterwards on
+release 1.2's database and had no miss (ECO 2's run record).
+
+For pattern generation, the SRAM outputs are not controlled by the chains.
+With the chip enables held low in test mode they keep the last functional read,
+which is unknown after power-up, so the registers that take SRAM read data
+capture an unknown value and must be masked, or the SRAMs must be read once in
+functional mode before the test. The 2-flop synchronizers of the crossings
+are not scanned either. They are clocked through the load, so their state
+follows from the last bits shifted through their sources, and a pattern
+generator that does not simulate the load must treat them as unknown. The reset
+synchronizers are bypassed in test mode and do not reach the logic.
 
 Idle
 ----

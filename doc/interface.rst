@@ -277,8 +277,8 @@ PTP time, APB and scan
      - in
      - 1
      - static
-     - 1 in scan shift. Selects ``scan_clk``, bypasses the reset synchronizers,
-       holds every SRAM chip enable low.
+     - 1 in scan shift and capture. Selects ``scan_clk``, bypasses the reset
+       synchronizers, holds every SRAM chip enable low.
    * - ``scan_en``
      - in
      - 1
@@ -301,7 +301,53 @@ PTP time, APB and scan
        functional mode too. With ``scan_clk`` stopped in shift mode it holds
 
 In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` may be
-stopped.
+stopped. The two pins select the mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 14 62
+
+   * - ``test_mode``
+     - ``scan_en``
+     - mode
+     - behaviour
+   * - 0
+     - 0
+     - ``func``
+     - Functional clocks and resets, ``scan_out`` at 0 (from release 1.2)
+   * - 1
+     - 1
+     - ``shift``
+     - Every flip-flop on ``scan_clk`` shifts its chain, every clock gate is open
+   * - 1
+     - 0
+     - ``capture``
+     - Every flip-flop on ``scan_clk`` takes its functional next state, the clock
+       gates follow their enables, each reset pin acts as a synchronous input
+   * - 0
+     - 1
+     - none
+     - Not supported. The clock gates would be forced open in functional mode.
+
+``test_mode`` is static through a test session. It changes only while
+``scan_clk`` and the functional clocks are stopped, and the reset pins must be
+asserted for the minimum reset length after a return to functional mode.
+Between shift and capture only ``scan_en`` changes, as a tester input with the
+same timing as the others, from 1 ns to 4 ns after a rising edge of
+``scan_clk``:
+
+* Shift to capture: ``scan_en`` falls after the last load edge, and the next
+  edge is the capture edge.
+* Capture to shift: ``scan_en`` rises after the capture edge, and the next edge
+  is the first unload edge. ``scan_out`` shows the last flip-flop of each chain
+  from the capture edge on, so the tester compares it before that first edge.
+
+A clock gate's output is low while ``scan_clk`` is low and its latch is
+transparent, so a change of ``scan_en`` gives no partial pulse as long as it
+settles at every gate and scan flip-flop before the next rising edge. The scan
+enable tree takes about 4 ns at SS, which leaves more than 1 ns of the period.
+Only stuck-at capture is supported, at the ``scan_clk`` rate of 100 MHz. The block
+has no at-speed capture.
 
 MAC input
 ---------

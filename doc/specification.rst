@@ -726,7 +726,7 @@ Clocks, resets and modes
    * - ``scan_clk``
      - 10,000 ps
      - tester
-     - every flip-flop in shift
+     - every flip-flop in shift and capture
 
 Setup uncertainty is 3% of each period (26.6 ps on ``clk_core``, 76.8 ps on the
 MAC clocks, 300 ps on the slow ones). Hold uncertainty is 8 ps. Derates are 5%
@@ -844,12 +844,67 @@ other side's reset.
 Modes
 ~~~~~
 
-The modes are ``func`` and ``shift``. In ``func``, ``test_mode`` and ``scan_en``
-are 0. In ``shift`` both are 1, every domain clock is replaced by ``scan_clk`` in
-a ``clock_mux`` at its root, the reset synchronizers are bypassed (their outputs
-follow the pins) and the macro chip enables are held low. The flow builds one
-tree per clock with both mux inputs free, and sign-off fixes them by case
-analysis.
+The modes are ``func``, ``shift`` and ``capture``. In ``func``, ``test_mode``
+and ``scan_en`` are 0. In both test modes ``test_mode`` is 1, so every domain
+clock is replaced by ``scan_clk`` in a ``clock_mux`` at its root, the reset
+synchronizers are bypassed (their outputs follow the pins) and the macro chip
+enables are held low. ``scan_en`` then selects between shift and capture. The
+flow builds one tree per clock with both mux inputs free, and sign-off fixes
+them by case analysis in each mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 10 22 24 22
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock of every domain
+     - root and register-enable gates
+     - flip-flop data
+   * - ``func``
+     - 0
+     - 0
+     - its own clock
+     - functional enables
+     - functional
+   * - ``shift``
+     - 1
+     - 1
+     - ``scan_clk``
+     - open (``SE`` = 1)
+     - previous flip-flop of the chain
+   * - ``capture``
+     - 1
+     - 0
+     - ``scan_clk``
+     - functional enables
+     - functional
+
+Capture is the tester's stuck-at capture cycle, on ``scan_clk`` at 100 MHz. A
+pattern loads every chain in shift, the tester drops ``scan_en``, sets the
+inputs, gives one ``scan_clk`` pulse with ``scan_en`` low, then raises
+``scan_en`` again and unloads the chains while it loads the next pattern. In
+capture each flip-flop takes its functional next state:
+
+* Every domain is on ``scan_clk``, so the functional crossings between domains
+  (synchronizer first stages, FIFO words into ``rd_data``, snapshots into
+  ``apb_prdata``, the static configuration into the parsers and the scheduler)
+  are plain setup and hold paths on one clock, through four trees built for
+  different functional latencies. The ``scan_clk`` legs padded to the core
+  tree's insertion (Clock structure) keep these within the hold margin.
+* The root gates and the register-enable gates follow their functional
+  enables, because their ``SE`` is ``scan_en``. A gated register captures only
+  if its gate's enable, itself a scanned register or its logic, is 1.
+* Each reset pin acts as a synchronous input from the tester through the
+  bypass. The reset synchronizer flip-flops are not scanned and are still
+  cleared asynchronously by their pins.
+* The SRAMs are disabled, so their outputs hold the last read and their
+  inputs are ignored. Their pins are still timed.
+
+The block has no at-speed capture. Capture is timed at the ``scan_clk`` period
+with the tester's input and output budgets of shift (Port budgets), and every
+path of the mode is a single-cycle path on ``scan_clk`` with no exception.
 
 Clock structure
 ---------------
@@ -1142,6 +1197,13 @@ Each port is driven by a ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF. ``clk_core`
 and ``rst_core_n`` enter at the middle of the north edge, the MAC clocks and
 resets on the west edge beside their streams, and ``pclk`` and ``presetn`` beside
 the APB pins.
+
+In both test modes the tester drives every input from 1 ns to 4 ns after the
+``scan_clk`` edge and strobes every output 4 ns before the next edge, both
+counted from the mean ``scan_clk`` arrival at the registers. An input path then
+has 10,000 - 4,000 - 300 = 5,700 ps to its register, and an output path as
+much from its register. A hold check at an input has the tester's 1 ns on its
+side, and an output must hold until the edge after its strobe.
 
 Verification
 ------------

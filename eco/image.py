@@ -1,18 +1,34 @@
-# Layout picture of the ECO 1 database: the release's picture (flow/image.py,
-# run unchanged in this namespace) with each new cell (eco1_*) marked by a red
-# frame 4 um wide, and a legend entry. Run as
+# Layout picture of an ECO database: the release's picture (flow/image.py,
+# run unchanged in this namespace) with each new cell marked by a red frame
+# 4 um wide, and a legend entry. The new cells are those named eco1_*, or for
+# a later ECO those listed under "cells added" in a changes report. Run as
 #   klayout -zz -rd def_file=build/eco1/final.def -rd png_file=OUT.png -r eco/image.py
+#   klayout -zz -rd def_file=build/eco2/final.def -rd png_file=OUT.png \
+#     -rd changes=build/eco2/reports/eco_cells.txt -rd label="ECO 2" -r eco/image.py
 import re
 
 exec(compile(open("flow/image.py").read(), "flow/image.py", "exec"))
 
 MARK = 2.0  # half width of a marker frame, um
+listed = None
+if globals().get("changes"):
+    listed, reading = set(), False
+    for line in open(changes):
+        if line.startswith("cells added "):
+            reading = True
+        elif reading and line.startswith("  "):
+            listed.add(line.split()[0])
+        elif reading:
+            break
+    if not listed:
+        raise SystemExit(f"eco image: no cells added in {changes}")
+label = globals().get("label") or "ECO 1"
 mark_layer = layout.layer(104, 0)
 marked = 0
 for statement in section("COMPONENTS"):
     words = statement.split()
     name = words[1].replace("\\", "")
-    if not name.startswith("eco1_"):
+    if (name not in listed) if listed is not None else not name.startswith("eco1_"):
         continue
     place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (\S+) (\S+) \)", statement)
     if not place:
@@ -25,11 +41,13 @@ for statement in section("COMPONENTS"):
     top.shapes(mark_layer).insert(region)
     marked += 1
 if marked == 0:
-    raise SystemExit("eco image: no eco1_* cell in the DEF")
+    raise SystemExit("eco image: no new cell in the DEF")
+if listed is not None and marked != len(listed):
+    raise SystemExit(f"eco image: {len(listed) - marked} of the {len(listed)} listed cells are not in the DEF")
 
 y = die[3] - 8.0 * (len(GROUPS) + 2)
 top.shapes(mark_layer).insert(box(die[2] + 6.0, y, die[2] + 12.0, y + 6.0))
-top.shapes(text_layer).insert(db.DText("ECO 1 cell (%d)" % marked, db.DTrans(db.DVector(die[2] + 14.0, y + 3.0))))
+top.shapes(text_layer).insert(db.DText("%s cell (%d)" % (label, marked), db.DTrans(db.DVector(die[2] + 14.0, y + 3.0))))
 
 style(mark_layer, "#ff0000")
 view.max_hier()

@@ -7,20 +7,25 @@ source checks/lib.sh
 
 parse_common "$@"
 limit=10
+modes="func shift"
 set -- "${EXTRA_ARGS[@]}"
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$1 needs a value"
   case "$1" in
     --limit) limit="$2"; shift 2 ;;
+    --modes) modes="$2"; shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
 done
 need openroad python3 timeout
+for mode in $modes; do
+  [ -f "constraints/$mode.sdc" ] || fail "no constraints for mode $mode"
+done
 prepare_parasitics
 
 # MODES AND CORNERS
 rm -f "$CHECK_OUT/cell_area.txt"
-for mode in func shift; do
+for mode in $modes; do
   for corner in SS TT FF; do
     rm -f "$CHECK_OUT/$mode.$corner.tsv"
     CHECK_MODE=$mode CHECK_CORNER=$corner openroad_script "$CHECK_OUT/$mode.$corner.log" 3600 \
@@ -31,9 +36,9 @@ done
 [ -s "$CHECK_OUT/cell_area.txt" ] || fail "no cell area written"
 
 # JUDGEMENT
-judge "$CHECK_OUT" "$limit" "$CHECK_PARASITICS" <<'PY'
+judge "$CHECK_OUT" "$limit" "$CHECK_PARASITICS" "$modes" <<'PY'
 import csv, json, sys
-out, limit, parasitics = sys.argv[1], float(sys.argv[2]), sys.argv[3]
+out, limit, parasitics, modes = sys.argv[1], float(sys.argv[2]), sys.argv[3], sys.argv[4].split()
 cell_area = float(open(f"{out}/cell_area.txt").read())
 if cell_area <= 0:
     print("CHECK FAIL hold_buffers: no standard-cell area")
@@ -59,7 +64,7 @@ def needed_in(rows):
     return needed
 
 figures, total_area, masters = [], None, {}
-for mode in ("func", "shift"):
+for mode in modes:
     for corner in ("SS", "TT", "FF"):
         rows = {row["buffer"]: row for row in csv.DictReader(open(f"{out}/{mode}.{corner}.tsv"), delimiter="\t")}
         area = {name: float(row["area_um2"]) for name, row in rows.items()}
@@ -71,7 +76,7 @@ for mode in ("func", "shift"):
         needed_area = sum(area[name] for name in needed)
         figures.append({"mode": mode, "corner": corner, "buffers": len(needed), "area_um2": round(needed_area, 3),
                         "share_pct": round(100.0 * needed_area / cell_area, 3)})
-        print(f"{mode:5s} {corner}: {len(needed):5d} of {len(rows)} hold buffers needed, {needed_area:8.2f} um2, "
+        print(f"{mode:7s} {corner}: {len(needed):5d} of {len(rows)} hold buffers needed, {needed_area:8.2f} um2, "
               f"{100.0 * needed_area / cell_area:.2f} % of cell area")
 share = 100.0 * total_area / cell_area
 print(f"hold buffers by cell: {', '.join(f'{master} {count}' for master, count in sorted(masters.items())) or 'none'}")

@@ -9,7 +9,6 @@ from collections import Counter
 
 TOP = "borneo_djr"
 CHECK = "views"
-MODES = ("func", "shift")
 CORNERS = ("ss", "tt", "ff")
 EDGES = ("north", "east", "south", "west")
 SUPPLY_USES = ("POWER", "GROUND")
@@ -687,7 +686,12 @@ def main():
     arguments.add_argument("views")
     arguments.add_argument("netlist")
     arguments.add_argument("out")
+    arguments.add_argument("--modes", default="func shift")
     arguments = arguments.parse_args()
+    global MODES
+    MODES = tuple(arguments.modes.split())
+    if not MODES:
+        raise Unread("no modes given")
     views, out = arguments.views, arguments.out
     problems, notes, sections = [], [], []
     model_notes = {}

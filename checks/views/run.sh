@@ -7,12 +7,14 @@ source checks/lib.sh
 
 views=build/flow/views
 netlist=""
+modes="func shift"
 CHECK_OUT=""
 while [ $# -gt 0 ]; do
   [ $# -ge 2 ] || fail "$1 needs a value"
   case "$1" in
     --views) views=$(absolute "$2"); shift 2 ;;
     --netlist) netlist=$(absolute "$2"); shift 2 ;;
+    --modes) modes="$2"; shift 2 ;;
     --out) CHECK_OUT=$(absolute "$2"); shift 2 ;;
     *) fail "unknown argument $1" ;;
   esac
@@ -29,4 +31,4 @@ views=$(cd "$views" && pwd) || fail "cannot enter $views"
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 
 # READING THE VIEWS
-judge "$views" "$netlist" "$CHECK_OUT" < checks/views/read_views.py
+judge "$views" "$netlist" "$CHECK_OUT" --modes "$modes" < checks/views/read_views.py
