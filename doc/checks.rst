@@ -2,7 +2,8 @@ Own sign-off checks
 ===================
 
 The ``signoff`` command judges most of the block. Six targets of the
-specification are outside what it measures, and we check them with short
+specification and the two test modes' own behaviour are outside what it
+measures, and we check them with short
 scripts of our own under ``checks/``, together with a reading of the hand-off
 views. Each script takes a database (the views check, the views folder) and an
 output folder, prints its figures, and ends with ``CHECK PASS <name>`` or
@@ -87,6 +88,39 @@ phase fails at its first sample while the shift passes. The chains are traced
 through buffers, inverters and any AND gate whose other input is ``test_mode``,
 which is 1 in shift. ``make signoff`` runs the phase on the ECO 1 database with
 2,000 cycles.
+
+Scan capture
+------------
+
+We write the netlist from the database and trace the chains as the scan shift
+check does, then build a Verilator bench that runs the netlist beside the RTL.
+The RTL is the ECO's patched copy (``--rtl-files`` names its file list),
+elaborated by Yosys with one flop per register bit, once with every X as 0 and
+once with every X as 1. Each pattern shifts a state into all 16 chains with
+``test_mode`` and ``scan_en`` high. It then sets random values on every input
+but the test pins, on the SRAM outputs (held, since the chip enables are low)
+and on the 94 flops that are on no chain (86 in 2-flop synchronizers and 8 in
+the reset synchronizers), gives one ``scan_clk`` pulse with ``scan_en`` low, and
+shifts the captured state out. Each reset pin is low in one pattern in four.
+The RTL gets the same state through the flop names, including the flops that
+synthesis merged (a flop then loads several RTL bits) or recoded (the
+scheduler's phase, loaded through its state codes), and is clocked once.
+Pattern 0 holds 1 in every flop, followed by ``--patterns`` random ones (32 by
+default). Every scan flop is read back through its chain and every flop off
+the chains directly, and the check fails on any flop that captures a value
+other than the RTL's next state. A value whose next state differs between the
+two RTL copies depends on an X of the RTL (an index past the end of a table)
+and is not compared. Those values and the RTL bits that synthesis removed are
+listed in ``result.json``. The simulation has no delays, so it checks the
+function of the capture cycle and leaves its timing to sign-off.
+
+Seen failing twice on release 1.2's database: with the AND gate that drives
+``u_apb_regs.apb_prdata[10]_reg/D`` changed to an OR in a copy of the netlist
+("MISMATCH u_apb_regs.apb_prdata[10]_reg: 4 of 5 patterns"), and with chain 0's
+map shifted by one position (``--mutate-chain-map``, 169 flops wrong). A swap of
+two neighbouring flops in the map passed: a flop that holds its value through
+the capture carries the swap in and out unchanged, so such a map fault shows
+only where one of the two flops changes.
 
 Scan enable
 -----------

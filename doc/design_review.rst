@@ -303,9 +303,10 @@ the requirements and that section alone. The rows and what was done:
      - medium
      - The integration notes name the SRAM outputs as uncontrolled for pattern
        generation (mask the registers or read the SRAMs first). The capture
-       simulation drives the same values onto the SRAM outputs in the netlist
-       and in the reference, and fails on any X in a compared flop. Their pin
-       figures rest on the typical-only SRAM view and are estimates.
+       simulation drives the same random values onto the SRAM outputs in the
+       netlist and in the reference. A value whose RTL next state depends on an
+       X is listed and not compared. The SRAM pin figures rest on the
+       typical-only view and are estimates.
      - capture simulation, run eco2-1
    * - 34
      - The reset class has 11 hold endpoints, fewer than the reset pins of
@@ -363,9 +364,10 @@ the requirements and that section alone. The rows and what was done:
        A zero-delay simulation cannot show the hold paths that the ECO repairs.
      - low
      - The capture simulation takes the flops that are on no chain from the
-       chain map and gives them the same random state in the netlist and the
-       reference. It runs without delays, so hold is left to sign-off, and the
-       record says so.
+       chain map (86 in 2-flop synchronizers, 8 in reset synchronizers), gives
+       them the same random state in the netlist and the reference, and
+       compares them directly after the capture. It runs without delays, so
+       hold is left to sign-off, and the record says so.
      - capture simulation, run eco2-1
    * - 40
      - The requirements name two modes, and the interface and the reports

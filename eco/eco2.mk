@@ -139,7 +139,7 @@ eco2-checks: $(ECO2_OUT)/final.odb
 	checks/hold_buffers/run.sh --db $(ECO2_OUT)/final.odb --spef $(ECO2_SPEF) --modes "$(ECO2_MODES)" --out $(ECO2_CHECKS)/hold_buffers || status=1; \
 	checks/idle_power/run.sh --db $(ECO2_OUT)/final.odb --spef $(ECO2_SPEF) --design $(ECO1_SRC)/design.json --bench $(ECO1_SRC)/tb/borneo_djr_tb.sv --out $(ECO2_CHECKS)/idle_power || status=1; \
 	checks/scan_shift/run.sh --db $(ECO2_OUT)/final.odb --functional-cycles $(ECO1_FUNCTIONAL_CYCLES) --out $(ECO2_CHECKS)/scan_shift || status=1; \
-	checks/scan_capture/run.sh --db $(ECO2_OUT)/final.odb --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO2_CHECKS)/scan_capture || status=1; \
+	checks/scan_capture/run.sh --db $(ECO2_OUT)/final.odb --rtl-files $(ECO1_SRC)/rtl_files.txt --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO2_CHECKS)/scan_capture || status=1; \
 	checks/scan_enable/run.sh --db $(ECO2_OUT)/final.odb --spef $(ECO2_SPEF) --out $(ECO2_CHECKS)/scan_enable || status=1; \
 	checks/slvt_share/run.sh --db $(ECO2_OUT)/final.odb --out $(ECO2_CHECKS)/slvt_share || status=1; \
 	checks/utilization/run.sh --db $(ECO2_OUT)/final.odb --floorplan $(FLOW_OUT)/floorplan.odb --out $(ECO2_CHECKS)/utilization || status=1; \
@@ -156,4 +156,4 @@ eco2-signoff: eco2-views
 eco2-image: $(ECO2_OUT)/final.png
 
 $(ECO2_OUT)/final.png: $(ECO2_OUT)/final.def $(ECO2_OUT)/reports/eco_cells.txt flow/image.py eco/image.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -rd changes=$(ECO2_OUT)/reports/eco_cells.txt -rd label="ECO 2" -r eco/image.py
+	klayout -zz -rd def_file=$< -rd png_file=$@ -rd changes=$(ECO2_OUT)/reports/eco_cells.txt -rd eco_name="ECO 2" -r eco/image.py

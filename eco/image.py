@@ -4,7 +4,7 @@
 # a later ECO those listed under "cells added" in a changes report. Run as
 #   klayout -zz -rd def_file=build/eco1/final.def -rd png_file=OUT.png -r eco/image.py
 #   klayout -zz -rd def_file=build/eco2/final.def -rd png_file=OUT.png \
-#     -rd changes=build/eco2/reports/eco_cells.txt -rd label="ECO 2" -r eco/image.py
+#     -rd changes=build/eco2/reports/eco_cells.txt -rd eco_name="ECO 2" -r eco/image.py
 import re
 
 exec(compile(open("flow/image.py").read(), "flow/image.py", "exec"))
@@ -22,7 +22,7 @@ if globals().get("changes"):
             break
     if not listed:
         raise SystemExit(f"eco image: no cells added in {changes}")
-label = globals().get("label") or "ECO 1"
+eco_label = globals().get("eco_name") or "ECO 1"
 mark_layer = layout.layer(104, 0)
 marked = 0
 for statement in section("COMPONENTS"):
@@ -47,7 +47,7 @@ if listed is not None and marked != len(listed):
 
 y = die[3] - 8.0 * (len(GROUPS) + 2)
 top.shapes(mark_layer).insert(box(die[2] + 6.0, y, die[2] + 12.0, y + 6.0))
-top.shapes(text_layer).insert(db.DText("%s cell (%d)" % (label, marked), db.DTrans(db.DVector(die[2] + 14.0, y + 3.0))))
+top.shapes(text_layer).insert(db.DText("%s cell (%d)" % (eco_label, marked), db.DTrans(db.DVector(die[2] + 14.0, y + 3.0))))
 
 style(mark_layer, "#ff0000")
 view.max_hier()
