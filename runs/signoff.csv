@@ -29,3 +29,18 @@ borneo_djr-eco1,setup_slack_ns,0.0096
 borneo_djr-eco1,synth_cells,57646
 borneo_djr-eco1,timed_endpoints,78328
 borneo_djr-eco1,wire_length_um,522863
+borneo_djr-eco2,bench_coef_gsps,4.5045
+borneo_djr-eco2,bench_conceal_latency_cycles,5
+borneo_djr-eco2,cell_area_um2,11977.9
+borneo_djr-eco2,core_area_um2,40244.9
+borneo_djr-eco2,die_area_um2,42034.1
+borneo_djr-eco2,excepted_endpoints,802
+borneo_djr-eco2,exceptions,40
+borneo_djr-eco2,hold_slack_ns,0.009735
+borneo_djr-eco2,max_delays_ns,13.448
+borneo_djr-eco2,period_ns,0.888
+borneo_djr-eco2,power_mw,90.002
+borneo_djr-eco2,setup_slack_ns,0.009457
+borneo_djr-eco2,synth_cells,57646
+borneo_djr-eco2,timed_endpoints,117492
+borneo_djr-eco2,wire_length_um,522905
