@@ -7,9 +7,12 @@ and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
 time and scan on the north edge. The port-level rules are in the Interface
 document and the design behind them in the specification.
 
-The block handed over is release 1.2: release 1.1's routed database with
-ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2), placement
-and clock tree unchanged. Each measured figure below names its run. Run route-3
+The block handed over is release 1.3: release 1.1's routed database with
+ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2) and ECO 2 on
+that (capture timed as a third mode, 117 delay cells on the crossing paths
+under ``scan_clk``), placement and clock tree unchanged. Run eco2-1 is release
+1.3's database, and a figure that ECO 2 does not change is given from the run
+that measured it first. Each measured figure below names its run. Run route-3
 is the database of release 1.0 (RTL of commit 25925da); run release-1.1 built
 release 1.1 again from nothing and repeated every figure of route-3 to the last
 digit, so a figure from route-3 holds for release 1.1. Runs eco1-1 and
@@ -576,8 +579,9 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - abstract LEF
      - outline, pins, M8 supply straps, and obstructions on M1 to M7
    * - Liberty
-     - one model per mode (``func``, ``shift``) and corner (SS 0.63 V 100 C, TT,
-       FF), from the routed database with extracted parasitics
+     - one model per mode (``func``, ``shift``, and from release 1.3
+       ``capture``) and corner (SS 0.63 V 100 C, TT, FF), from the routed
+       database with extracted parasitics
    * - SDC
      - the block constraints per mode, by clock and interface, with the written
        reason of every exception
@@ -599,18 +603,29 @@ Open at hand-off
 ----------------
 
 Release 1.2 is signed off: the sign-off command gives SIGNOFF PASS on the
-block's release configuration and on ECO 1's (run release-1.2), and nothing
-stands in the sign-off pending list.
+block's release configuration and on ECO 1's (run release-1.2). Release 1.3
+passed every check of ECO 2's configuration in run eco2-1 but the record of
+its figures, which that run wrote; its SIGNOFF PASS is run release-1.3's.
+Nothing stands in the sign-off pending list.
 
-Margins that the chip should know, release 1.2 (run eco1-1):
+Margins that the chip should know, release 1.3 (run eco2-1):
 
-* ``clk_core`` skew at SS is 77.9 ps against 80 ps (78.0 in release 1.1).
-* Hold in shift at FF is met by 2.3 ps (+2.256), and in functional mode at FF
-  by 11.0 ps. Flat timing at the top will read hold inside a block a few ps
-  worse than the block alone, so the chip's own margin should cover that.
-* Setup in functional mode at SS is met by 9.6 ps (9.4 in release 1.1).
-* Capture cycles (``test_mode`` 1, ``scan_en`` 0) are neither timed at
-  sign-off nor simulated.
+* ``clk_core`` skew at SS is 77.9 ps against 80 ps.
+* Hold in shift and capture at FF is met by 9.7 ps (+9.735; +2.256 in release
+  1.2), and in functional mode at FF by 11.0 ps. Flat timing at the top has read
+  hold inside a block 4 to 6 ps worse than the block alone.
+* Setup in functional mode at SS is met by 9.46 ps (9.6 in release 1.2).
+* ``scan_en`` reaches every scan flop and clock gate with 1.5 ns of setup slack
+  at SS when the tester drives it 4 ns after the edge.
+
+The shift models leave out the registers behind clock gates. The shift
+constraints hold ``scan_en`` at 1, and the timer passes no clock edge through
+a clock gate whose ``SE`` is held at 1, so in release 1.3's shift models 409
+non-clock ports have no arc, ``scan_in[14:0]`` and ``scan_out[11:0]`` among
+them. This is so in every release. The block's own sign-off times shift in
+full, and the capture models have arcs for every functional port. A chip that
+times its scan shift against the block's models should add ``scan_in`` and
+``scan_out`` budgets of its own until the shift models are rewritten.
 
 We read the views as an integrator would with the views check (Own sign-off
 checks, Hand-off views). In run route-3, and again in run release-1.2 on
@@ -624,3 +639,6 @@ ports without an arc: the reset pins (no hold check), ``scan_en`` and
 use (``apb_paddr[1:0]``, ``ptp_time_ns`` outside bits [14:3], and bit 0 of
 each ``tkeep``). Release 1.2's have 63 (run release-1.2): the same 47 and the
 16 ``scan_out`` bits, which the AND with ``test_mode`` holds at 0 there.
+Release 1.3's functional models have the same 63 (run eco2-1), and its capture
+models 46: ``scan_en`` and ``test_mode`` (held), the four functional clocks
+(not used in test mode), and the input bits that the block does not use.

@@ -2,42 +2,43 @@
 
 Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of an IP video receiver chip. It takes SMPTE ST 2110-22 streams, each sent twice over two networks (SMPTE ST 2022-7), keeps the first good copy of every packet, puts the packets back in sequence order, releases them to the entropy decoder against PTP time with a mark for every packet that never came, and conceals lost precincts on the coefficient path to the inverse DWT. It is one flat block in ASAP7 at 1.125 GHz (`clk_core` 888 ps, SS, 0.63 V, 100 C) with 12 SRAM macros. It is built with `NUM_STREAMS` = 2, the stream count that comes nearest the planned cell count, so it supports two streams.
 
-<img src="runs/eco1.png" width="600" alt="borneo_djr after ECO 1: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 32 cells of ECO 1 framed in red at the north edge and among the APB registers">
+<img src="runs/eco2.png" width="600" alt="borneo_djr after ECO 2: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 117 delay cells of ECO 2 framed in red, most among the ingress FIFOs in the west">
 
-The block is **signed off**. One `make signoff NUM_THREADS=12` on a clean checkout of release 1.2's commit, with an empty build folder, built release 1.1 and ECO 1, gave SIGNOFF PASS on both configurations and passed every own check and the views check on both databases, and exited 0 after 3 h 35 min (run release-1.2, `runs/release-1.2.rst`); `--release` on the ECO's configuration then passed on the same build. Its databases and netlists are byte for byte those of runs release-1.1 and eco1-1 (`runs/release-1.1.rst`, `runs/eco1.rst`), which signed off release 1.1 and ECO 1 first, step by step.
+Release 1.2 is signed off in `func` and `shift`. Release 1.3, release 1.2 with ECO 2 on its routed database, adds `capture` as a third timed mode. Run eco2-1 (`runs/eco2.rst`) built ECO 2 step by step on release 1.2's build. It passed every check of `signoff/borneo_djr_eco2.toml` but the record of its figures, which had no row yet and which a `--record` run of the checks that give them then wrote, and every own check, the capture simulation and the views check passed. Release 1.3's SIGNOFF PASS is to come from run release-1.3, one `make signoff NUM_THREADS=12` from a clean checkout with an empty build folder, recorded in `runs/release-1.3.rst` once it has ended.
 
-- **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 on its routed database. Each `scan_out` bit leaves through an AND with `test_mode` ahead of its port buffer, so it is 0 in functional mode and passes its chain in shift and capture; the ID register reads `32'h444A_5202`. Placement and clock tree are those of release 1.1 (sign-off's frozen check: 0 cells moved, 32 added, 11 removed). Its sign-off configuration is `signoff/borneo_djr_eco1.toml`: SIGNOFF PASS with 30 checks passed under `--release`. The hand-off views (`make eco1-views`) are release 1.2's. Its Liberty models are written without the constraints' input driving cell (fixed at b7aea1d; earlier models counted that driver into every arc, 33 ps of clock latency at SS and 14 at FF, which would hide hold at the top), so the database is eco1-1's (commit 1f8d4e5) and only the models changed.
-- **Release 1.1** is commit 2182f70, the release database of release 1.0 (RTL 25925da, the same flow and constraints) with the bench's reset test corrected at f588efa. `signoff/borneo_djr.toml` gives SIGNOFF PASS with 29 checks passed (28 where `../shared` is absent and the lock check has nothing to read), and `--release` passes. Every recorded figure equals release 1.0's (run route-3). Its Liberty models as written at 2182f70 count the driving cell into their arcs; `make views` from b7aea1d on writes them without it.
-
-Release 1.0 (commit 4d27ce3, run route-3) had one open item, a bench expectation that the netlist's `scan_out` is 0 in shift mode; the bench now checks what the interface defines for both the RTL and the netlist.
+- **Release 1.3** is release 1.2 with ECO 2: capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
+- **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
+- **Release 1.1** is commit 2182f70, the release database of release 1.0 (RTL 25925da), signed off by `signoff/borneo_djr.toml` (SIGNOFF PASS, 29 checks, run release-1.1).
 
 ## Targets and measured results
 
-Every figure is release 1.2's, from run release-1.2 (each equal to run eco1-1's), unless another run is named.
+Every figure is release 1.3's, from run eco2-1, unless another run is named.
 
 | target | limit | measured | source | state |
 | --- | --- | --- | --- | --- |
 | coefficient throughput | at least 4.5 G/s | 4.5045 G/s | bench `test=workload` on the patched RTL | closed |
 | concealment latency | at most 8 cycles | 5 cycles | bench `test=workload` on the patched RTL | closed |
-| setup at SS, 5% OCV | no violation | +9.6 ps (func) | sign-off | closed |
-| hold at SS, TT, FF, both modes | no violation | +2.3 ps worst (shift, FF: +2.256); func +11.0 ps at FF | sign-off | closed |
+| setup at SS, 5% OCV | no violation | +9.46 ps (func); shift and capture +4,696 ps | sign-off | closed |
+| hold at SS, TT, FF, every mode | no violation | +9.735 ps worst (shift and capture, FF); func +11.03 ps at FF | sign-off | closed |
 | slew, capacitance, fanout | no violation | none at any corner or mode; a port buffer on every port | sign-off | closed |
-| hold-buffer area | at most 10% of cell area | 5.13% as placed (613.5 of 11,971.1 um2), unchanged by the ECO | own check | closed |
-| clock skew per domain | at most 80 ps | clk_core 77.9 ps at SS, 60.7 at TT, 52.5 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
-| insertion delay | at most 350 ps | clk_core 314.8 ps at SS (from the port's first load); MAC and APB clocks up to 227.4 ps | own check | closed |
-| clock slew at TT | at most 60 ps | 34.7 ps | sign-off | closed |
-| SLVT share | at most 28% of cells | 5.42% (3,731 of 68,782 cells) | own check | closed |
+| hold-buffer area | at most 10% of cell area | 5.18% as placed (620.3 of 11,977.9 um2); needed at FF 0.91% in func, 1.01% in capture | own check | closed |
+| clock skew per domain | at most 80 ps | clk_core 77.9 ps at SS, 60.6 at TT, 52.4 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
+| insertion delay | at most 350 ps | clk_core 314.7 ps at SS (from the port's first load); MAC and APB clocks up to 227.5 ps | own check | closed |
+| clock slew at TT | at most 60 ps | 34.6 ps | sign-off | closed |
+| SLVT share | at most 28% of cells | 5.42% (3,731 of 68,899 cells) | own check | closed |
 | idle standard-cell power | at most 15% of full load | 13.97% at TT | own check | closed |
 | static IR drop | at most 3% per rail | 2.55% (17.8 mV) | sign-off | closed |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | sign-off | closed |
 | scan shift | every chain shifts | 16 chains (203 to 1,865 flops) shift without error; with `test_mode` 0 every `scan_out` stays 0 | own check | closed |
+| scan capture | every flop takes its next state | 17,447 scan flops and 94 flops off the chains match the RTL in 33 patterns (all ones and 32 random) | own check | closed |
+| scan enable | settles within the tester's budget | setup +1,518.5 ps at SS, hold +1,004.5 ps at FF, into 17,447 scan flops and 2,586 clock gates | own check | closed |
 | gate simulation | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | sign-off | closed |
 | die area | at most 42,035 um2 | 42,034 um2 (251.10 x 167.40 um) | sign-off | closed |
-| starting utilization | 54% | 54.36% at floorplan (final standard-cell utilization 47.3% of the core left by macros and halos) | own check | closed |
-| cell count | about 50,000 | 57,646 synthesized, 68,782 routed (fill and taps aside) | sign-off | closed |
-| ECO locality | no cell moved | 0 moved, 32 added, 11 removed, 149 nets rerouted | sign-off (frozen) | closed |
+| starting utilization | 54% | 54.36% at floorplan (final standard-cell utilization 47.36% of the core left by macros and halos) | own check | closed |
+| cell count | about 50,000 | 57,646 synthesized, 68,899 routed (fill and taps aside) | sign-off | closed |
+| ECO locality | no cell moved | 0 moved, 117 added, 0 removed, 293 nets rerouted | sign-off (frozen) | closed |
 
-Release 1.1's figures (run release-1.1) are those of run route-3: setup +9.4 ps, hold +2.3 ps (shift, FF), `clk_core` skew 78.0 ps and insertion 314.1 ps at SS, 68,761 cells.
+Release 1.2's figures (run release-1.2) differ in: setup +9.6 ps, hold +2.256 ps (shift, FF), no capture mode, hold buffers 5.13%, `clk_core` insertion 314.8 ps at SS, 68,782 cells.
 
 Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estimates, and so are the power and IR figures, which take the SRAMs' power from the locked macro figures.
 
@@ -47,10 +48,13 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 ## What is open
 
+- The shift Liberty models, of every release, leave out the registers behind clock gates: OpenSTA passes no clock edge through an `ICG` whose `SE` is held at 1, and the shift constraints hold `scan_en` at 1. In release 1.3's shift models 409 non-clock ports have no arc, `scan_in[14:0]` and `scan_out[11:0]` among them (views check, run eco2-1). The capture models have arcs for every functional port, and sign-off times shift in full, but a chip that times its scan shift against the shift models misses those chains. The hold-buffer check's shift figures leave out the same registers (6,060 of 6,126 hold buffers read no slack there), so only its func and capture figures are complete.
+- The release's ECO stage (`flow/eco.sh`) extracts parasitics in the session that repairs and writes the database. Extraction rewrites the routed wires, and a database written so does not route (2.5 million router markers in ECO 2's first try, `runs/eco2.rst`). Releases 1.1 and 1.2 never ran a repair pass. ECO 2 repairs on a SPEF from a session of its own (`eco/capture_repair.tcl`) and runs the stage for timing only.
 - `eco/route.tcl` repeats the detailed route and marker count of `flow/eco_route.tcl` (17 lines), which stays as release 1.1 built it.
 - Mutant 23 (`u_packet_control.busy` stuck at 0) survives both benches. Two proofs that would show it equivalent stayed undecided (`runs/mutants-3.rst`, `runs/mutants-4.rst`). At a release only the design's own bench counts: 28 of 30 mutants caught (bar 85%), with mutant 19 caught only by the second bench.
-- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit in release 1.2 (78.0 in release 1.1), and shift hold at FF is +2.256 ps (+2.303 in release 1.1). A later change to the tree or the repair margins should be judged against both. Flat timing of a chip on this kit has read hold inside a block 4 to 6 ps worse than the block alone, more than the shift hold margin, so the chip's flat timing of shift mode may show misses that the block's sign-off does not; functional hold at FF (+11.0 ps) leaves room for that.
-- Capture cycles (`test_mode` 1, `scan_en` 0) are not timed at sign-off and not simulated, in either release.
+- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit (78.0 in release 1.1). Hold in shift and capture at FF is +9.735 ps in release 1.3 (+2.256 in release 1.2), above the 4 to 6 ps by which flat timing of a chip on this kit has read hold inside a block worse than the block alone; func setup at SS is +9.46 ps.
+- The capture simulation runs without delays. It checks the function of the capture cycle, and its timing rests on sign-off. A swap of two flops in the chain map that both hold their value through the capture is not seen by it.
+- In the RTL, the playout scheduler's `eligible` table and the APB read decode are indexed past their ends in states that the function never reaches (the capture simulation's all-ones pattern, 102 values on 60 flops left uncompared there, `runs/eco2.rst`).
 - Liberty models written before b7aea1d (release 1.1 as built at 2182f70, run eco1-1) count the constraints' input driving cell into every arc; only models from b7aea1d on are fit for hand-off. The views check reads the models' pins and arcs but times no chip against them.
 
 Run records are in `runs/` (table in `runs/runs.rst`).
@@ -63,11 +67,11 @@ Run records are in `runs/` (table in `runs/runs.rst`).
 | `tb/` | top-level self-checking testbench, own behavioural SRAM models in `tb/macros/` |
 | `model/` | Python reference model and case generator, Murphi models of the merge and playout protocol |
 | `tests/` | generated cases (`tests/cases/`), model unit tests, the four-state reset simulation |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk` and `views.mk` |
-| `eco/` | ECO 1 on the release database: source patches, cone copy, edit, bound, route and picture scripts, `eco1.mk` |
+| `eco/` | ECO 1 on the release database (source patches, cone copy, edit, bound, route and picture scripts, `eco1.mk`) and ECO 2 on ECO 1's (capture repair, changes, capture classes, `eco2.mk`) |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
-| `signoff/` | sign-off configurations (the release's and ECO 1's), the locked limits and the list of open items |
+| `signoff/` | sign-off configurations (the release's, ECO 1's and ECO 2's), the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes, models, cases and own checks |
 | `runs/` | run table and run records |
 
@@ -86,6 +90,6 @@ The test command is `make test`, which `.ci/run` calls (with `-k`, so that every
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 
-Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes the ECO's views; `make signoff` builds both, runs the sign-off command, the own checks and the views check on the release and then on the ECO (each sign-off run takes about 30 minutes and 14 to 20 GB, so they run one after the other; 3 h 35 min in all at `NUM_THREADS=12` in run release-1.2). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.2), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
+Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes its views; `make eco2` applies ECO 2 to ECO 1's database (about 40 minutes, 24 of them in the detailed route, run eco2-1) and `make eco2-views` writes release 1.3's views, three modes at three corners. `make signoff` builds all three and signs off release 1.3: the sign-off command on ECO 2's configuration, the own checks with the capture simulation and the scan enable check, and the views check. `make release-signoff` and `make eco1-signoff` sign off release 1.1 and ECO 1 the same way. Each sign-off run takes about 30 minutes and 14 to 20 GB. Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.3), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
 
 Make `build/` a link to a folder outside the work tree before building.
