@@ -130,7 +130,9 @@ pin itself. We time it at SS, TT and FF with the capture constraints, with
 ``scan_en`` left free and given the tester's input delay (1 ns to 4 ns after the
 mean ``scan_clk`` arrival, as for every other input). Its fan-out reaches the
 ``SE`` pin of every scan flop and every clock gate, and each must meet setup and
-hold against the next ``scan_clk`` edge, at every corner. The check fails if a
+hold against the next rising ``scan_clk`` edge (10 ns, 50% duty cycle), at
+every corner. A clock gate's output is low while its latch is open, so its
+checks at the rising edge are the ones that matter. The check fails if a
 corner reaches no scan flop or no clock gate, if the corners reach different
 sets, or if an endpoint has no slack. Seen failing once with
 ``--input-max 9000`` on release 1.2's database.

@@ -10,8 +10,8 @@ document and the design behind them in the specification.
 The block handed over is release 1.3: release 1.1's routed database with
 ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2) and ECO 2 on
 that (capture timed as a third mode, 117 delay cells on the crossing paths
-under ``scan_clk``), placement and clock tree unchanged. Run eco2-1 is release
-1.3's database, and a figure that ECO 2 does not change is given from the run
+under ``scan_clk``), placement and clock tree unchanged. Runs eco2-1 and
+release-1.3 are release 1.3's database (built twice), and a figure that ECO 2 does not change is given from the run
 that measured it first. Each measured figure below names its run. Run route-3
 is the database of release 1.0 (RTL of commit 25925da); run release-1.1 built
 release 1.1 again from nothing and repeated every figure of route-3 to the last
@@ -602,13 +602,12 @@ macros as the kit does.
 Open at hand-off
 ----------------
 
-Release 1.2 is signed off: the sign-off command gives SIGNOFF PASS on the
-block's release configuration and on ECO 1's (run release-1.2). Release 1.3
-passed every check of ECO 2's configuration in run eco2-1 but the record of
-its figures, which that run wrote; its SIGNOFF PASS is run release-1.3's.
-Nothing stands in the sign-off pending list.
+Release 1.3 is signed off: the sign-off command gives SIGNOFF PASS on ECO 2's
+configuration, in ``func``, ``shift`` and ``capture`` (run release-1.3), as it
+did on the release configuration and ECO 1's for release 1.2 (run
+release-1.2). Nothing stands in the sign-off pending list.
 
-Margins that the chip should know, release 1.3 (run eco2-1):
+Margins that the chip should know, release 1.3 (runs eco2-1 and release-1.3):
 
 * ``clk_core`` skew at SS is 77.9 ps against 80 ps.
 * Hold in shift and capture at FF is met by 9.7 ps (+9.735; +2.256 in release

@@ -299,6 +299,7 @@ PTP time, APB and scan
        ``test_mode`` is 1 (shift and capture). In releases 1.0 and 1.1 each
        bit is the last flip-flop of its chain in every mode, so it toggles in
        functional mode too. With ``scan_clk`` stopped in shift mode it holds
+       its value.
 
 In functional mode ``test_mode`` and ``scan_en`` are 0 and ``scan_clk`` may be
 stopped. The two pins select the mode:
