@@ -71,7 +71,11 @@ Sign-off figures, equal to run eco2-1's: setup +9.457 ps (func, SS), hold
 endpoints, clock slew 34.6 ps at TT, IR drop 2.55%, 90.0 mW, 68,899 placed
 cells; frozen 0 moved, 117 added, 293 nets rerouted.
 
-FILL RELEASE
+Then ``signoff run signoff/borneo_djr_eco2.toml --release`` on the same build
+(28 minutes) gave the same verdict with the release bars::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS borneo_djr-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 Not checked
 -----------

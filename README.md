@@ -4,7 +4,7 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/eco2.png" width="600" alt="borneo_djr after ECO 2: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 117 delay cells of ECO 2 framed in red, most among the ingress FIFOs in the west">
 
-The block is **signed off** as release 1.3, in three modes: `func`, `shift` and `capture`. One `make signoff NUM_THREADS=12` on a clean checkout, with an empty build folder, built release 1.1, ECO 1 and ECO 2 with their views, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check with the capture simulation and the scan enable check, and the views check, and exited 0 after 3 h 45 min (run release-1.3, `runs/release-1.3.rst`). Its databases are byte for byte those of runs release-1.2 (release 1.1 and ECO 1) and eco2-1 (ECO 2, `runs/eco2.rst`), which built ECO 2 step by step first.
+The block is **signed off** as release 1.3, in three modes: `func`, `shift` and `capture`. One `make signoff NUM_THREADS=12` on a clean checkout, with an empty build folder, built release 1.1, ECO 1 and ECO 2 with their views, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check with the capture simulation and the scan enable check, and the views check, and exited 0 after 3 h 45 min (run release-1.3, `runs/release-1.3.rst`); `--release` on ECO 2's configuration then passed on the same build. Its databases are byte for byte those of runs release-1.2 (release 1.1 and ECO 1) and eco2-1 (ECO 2, `runs/eco2.rst`), which built ECO 2 step by step first.
 
 - **Release 1.3** is commit b55baa9, release 1.2 with ECO 2 (its build inputs are those of 850eb0f, from which run release-1.3 was cloned; the checkout took b55baa9's recorded figures before the sign-off step). Capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
 - **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
