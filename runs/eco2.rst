@@ -304,7 +304,7 @@ into ``runs/signoff.csv``, each equal to the first run's: setup +9.457 ps, hold
 +9.735 ps, 117,492 timed endpoints (78,328 in release 1.2, which had two
 modes), 40 exceptions (38 in release 1.2, and the capture constraints add two case
 analysis lines), cell area 11,977.9 um2. The release's SIGNOFF PASS is run
-release-1.3's.
+release-1.3's (``release-1.3.rst``).
 
 The own checks on ECO 2's database, all passed:
 
@@ -355,8 +355,9 @@ Not checked
 
 - The capture simulation runs without delays, so it checks the capture cycle's
   function and leaves its timing to sign-off.
-- The ECO's figures come from its own build at ``NUM_THREADS=10``. Release
-  1.3's figures come from run release-1.3, at 12 threads throughout.
+- This run built the ECO's stages at ``NUM_THREADS=10``. Run release-1.3
+  built them again at 12 threads from a clean checkout, and its DEF, netlist
+  and ECO reports equal this run's byte for byte.
 - No chip was timed flat against the new models.
 - In the capture simulation's all-ones pattern, the playout scheduler reads
   its ``eligible`` table past the end (``last_stream_q`` of 7 with two
