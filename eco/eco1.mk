@@ -85,7 +85,7 @@ $(ECO1_VIEWS)/borneo_djr.lef: $(ECO1_OUT)/final.odb flow/abstract.tcl
 $(ECO1_VIEWS)/borneo_djr.spef: $(ECO1_VIEWS)/borneo_djr.lef
 
 define eco1_view_rule
-$(ECO1_VIEWS)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(ECO1_VIEWS)/borneo_djr.spef flow/views.tcl constraints/$(1).sdc
+$(ECO1_VIEWS)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(ECO1_VIEWS)/borneo_djr.spef flow/views.tcl flow/clock_gate_liberty.tcl constraints/$(1).sdc
 	$$(call run_stage,eco1_view_$(1)_$(2),env $(ECO1_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/views.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco1_view_rule,$(mode),$(corner)))))

@@ -110,7 +110,7 @@ $(ECO2_VIEWS)/borneo_djr.lef: $(ECO2_OUT)/abstract.stamp
 
 $(ECO2_VIEWS)/borneo_djr.spef: $(ECO2_VIEWS)/borneo_djr.lef
 
-$(foreach mode,$(ECO2_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco2_stamp,view_$(mode)_$(corner),$(ECO2_VIEWS)/borneo_djr.spef flow/views.tcl constraints/$(mode).sdc,))))
+$(foreach mode,$(ECO2_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco2_stamp,view_$(mode)_$(corner),$(ECO2_VIEWS)/borneo_djr.spef flow/views.tcl flow/clock_gate_liberty.tcl constraints/$(mode).sdc,))))
 
 define eco2_view_rule
 $(ECO2_VIEWS)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(ECO2_OUT)/view_$(1)_$(2).stamp

@@ -16,7 +16,7 @@ $(VIEWS_OUT)/borneo_djr.lef: $(FLOW_OUT)/final.odb flow/abstract.tcl
 $(VIEWS_OUT)/borneo_djr.spef: $(VIEWS_OUT)/borneo_djr.lef
 
 define view_rule
-$(VIEWS_OUT)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(VIEWS_OUT)/borneo_djr.spef flow/views.tcl constraints/$(1).sdc
+$(VIEWS_OUT)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(VIEWS_OUT)/borneo_djr.spef flow/views.tcl flow/clock_gate_liberty.tcl constraints/$(1).sdc
 	$$(call run_stage,view_$(1)_$(2),env VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/views.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,$(mode),$(corner)))))

@@ -8,13 +8,15 @@ file mkdir $views
 
 # LIBRARIES OF ONE CORNER
 # One corner per session: with several loaded, the fast model takes the slow
-# clock-to-output delays.
+# clock-to-output delays. The clock gates' arcs are mended in a copy, or in
+# shift (scan_en held at 1) every register behind a gate drops out of the model.
+source flow/clock_gate_liberty.tcl
 set lib_dir $platform/lib/NLDM
 foreach vt {R L SL} {
   foreach {group date} {SIMPLE 211120 INVBUF 220122 AO 211120 OA 211120} {
     read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_${date}.lib.gz
   }
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib
+  read_liberty [clock_gate_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib $out/view_liberty/${mode}_$corner]
 }
 foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_64x28} {
   read_liberty $lib_dir/$macro.lib

@@ -8,8 +8,37 @@ read_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
+sta::worst_slack_cmd min
 
-# HOLD BUFFERS
+# CLOCKED REGISTERS
+# A register whose clock pin sees no rising edge is left out of every path in
+# this mode, and the figures below would be incomplete without a sign of it.
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set vertex [lindex [$pin vertices] 0]
+  set paths [$vertex path_iterator rise max]
+  set rising 0
+  while {[$paths has_next]} {
+    if {[string match "*clock prop*" [[$paths next] tag]]} {
+      set rising 1
+      break
+    }
+  }
+  $paths finish
+  if {!$rising} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set clocked_file [open $::env(CHECK_OUT)/$mode.$corner.clocks.txt w]
+puts $clocked_file "registers $registers without_rising_clock [llength $unclocked]"
+foreach pin [lrange $unclocked 0 19] {
+  puts $clocked_file $pin
+}
+close $clocked_file
+
+# DELAY CELLS
 # Hold repair names its instances hold<N>, and each must be a buffer.
 set block [ord::get_db_block]
 set buffers {}
@@ -23,16 +52,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Per buffer: its own early delay, the hold buffer that its output alone
-# feeds, if any, and the hold slack through its output in this mode and corner
+# Per cell: its early delay, the delay cell that its output alone feeds, if
+# any, the worst hold slack through its output and the slack left without it.
+# The delay is the early arrival at the output less that at the input, for the
+# transition of the worst slack, so the derate and the input wire's slew count.
+# Without the cell its loads would hang on its input net: that wire and the
+# driver's new load are not timed, so the slack without it is an estimate.
+proc is_timed {value} {
+  return [expr {[string is double -strict $value] && abs($value) < 1e9}]
+}
+
 set report [open $::env(CHECK_OUT)/$mode.$corner.tsv w]
-puts $report "buffer\tmaster\tarea_um2\tdelay_ps\tnext\tslack_ps"
+puts $report "buffer\tmaster\tarea_um2\tdelay_ps\tnext\tslack_ps\tslack_without_ps"
 foreach inst $buffers {
   set name [$inst getName]
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
-  set edge [get_timing_edges -from [get_pins $name/A] -to [get_pins $name/Y]]
-  set delay [expr {([get_property $edge delay_min_rise] + [get_property $edge delay_min_fall]) / 2.0}]
+  set input [get_pins $name/A]
+  set output [get_pins $name/Y]
+
   set next -
   set net [[$inst findITerm Y] getNet]
   set loads {}
@@ -47,8 +85,32 @@ foreach inst $buffers {
       set next $load_name
     }
   }
-  set slack [get_property [get_pins $name/Y] slack_min]
-  puts $report [format "%s\t%s\t%.4f\t%.2f\t%s\t%s" $name [$master getName] $area $delay $next $slack]
+
+  set slack INF
+  set without INF
+  set delay 0.0
+  foreach edge {rise fall} {
+    set edge_slack [get_property $output slack_min_$edge]
+    if {![is_timed $edge_slack]} {
+      continue
+    }
+    set edge_delay [expr {[get_property $output arrival_min_$edge] - [get_property $input arrival_min_$edge]}]
+    if {$slack eq "INF" || $edge_slack < $slack} {
+      set slack $edge_slack
+      set delay $edge_delay
+    }
+    if {$without eq "INF" || $edge_slack - $edge_delay < $without} {
+      set without [expr {$edge_slack - $edge_delay}]
+    }
+  }
+  if {$slack eq "INF"} {
+    # no timed path through the cell in this mode: its arc delay alone
+    set arc [get_timing_edges -from $input -to $output]
+    set delay [expr {([get_property $arc delay_min_rise] + [get_property $arc delay_min_fall]) / 2.0}]
+    puts $report [format "%s\t%s\t%.4f\t%.2f\t%s\tINF\tINF" $name [$master getName] $area $delay $next]
+  } else {
+    puts $report [format "%s\t%s\t%.4f\t%.2f\t%s\t%.2f\t%.2f" $name [$master getName] $area $delay $next $slack $without]
+  }
 }
 close $report
 

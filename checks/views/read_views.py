@@ -613,6 +613,27 @@ def read_timing(path):
 
 
 # SDC PORT REFERENCES
+def read_ports(path):
+    """Ports that registers launch or capture in one mode, as the hand-off netlist times them."""
+    text = read_text(path)
+    lines = text.splitlines()
+    head = re.fullmatch(r"# registers (\d+) without_rising_clock (\d+)", lines[0]) if lines else None
+    if not head or len(lines) < 3 or lines[1].split("\t") != ["port", "direction", "register", "paths"]:
+        raise Unread(f"{path}: no register count or column line")
+    if lines[-1] != "# end":
+        raise Unread(f"{path}: ends before its last port")
+    ports = {}
+    for line_number, line in enumerate(lines[2:-1], 3):
+        fields = line.split("\t")
+        if len(fields) != 4 or fields[1] not in ("input", "output") or fields[2] not in ("yes", "no", "clock") \
+                or not fields[3].isdigit():
+            raise Unread(f"{path}:{line_number}: unparsed line {line!r}")
+        ports[fields[0]] = {"direction": fields[1], "register": fields[2]}
+    if not ports:
+        raise Unread(f"{path}: no ports")
+    return {"registers": int(head.group(1)), "unclocked": int(head.group(2)), "ports": ports}
+
+
 def glob_match(pattern, name):
     expression = "".join(".*" if char == "*" else "." if char == "?" else re.escape(char) for char in pattern)
     return re.fullmatch(expression, name) is not None
@@ -687,6 +708,7 @@ def main():
     arguments.add_argument("netlist")
     arguments.add_argument("out")
     arguments.add_argument("--modes", default="func shift")
+    arguments.add_argument("--ports", required=True, help="folder with ports.MODE.tsv for each mode")
     arguments = arguments.parse_args()
     global MODES
     MODES = tuple(arguments.modes.split())
@@ -723,6 +745,8 @@ def main():
     for mode in MODES:
         sdc_tags[mode] = attempt("SDC", os.path.join(views, f"{mode}.sdc"), read_sdc,
                                  netlist["bits"] if netlist else {})
+    register_ports = {mode: attempt("register ports", os.path.join(arguments.ports, f"ports.{mode}.tsv"), read_ports)
+                      for mode in MODES}
 
     sections.append("FILES\n\n" + table(("view", "file", "bytes", "status"), files))
 
@@ -940,6 +964,49 @@ def main():
         print(f"{mode}: {count} non-clock ports lack a setup, hold or clock-to-output arc in some corner")
     sections.append("PORTS WITHOUT ARCS\n\nClock pins and supplies aside. Reported for the integrator, not "
                     "judged.\n\n" + "\n".join(lines).rstrip())
+
+    # Ports that registers launch or capture, each with its arc in every model of the mode
+    arc_rows, arc_lines = [], []
+    for mode in MODES:
+        found = register_ports[mode]
+        if found is None:
+            continue
+        if netlist and set(found["ports"]) != set(netlist["bits"]):
+            problem(f"{mode}: the port session lists {len(found['ports'])} ports, the netlist {len(netlist['bits'])}")
+        if found["unclocked"]:
+            problem(f"{mode}: {found['unclocked']} of {found['registers']} registers have no rising clock edge in the "
+                    f"port session, so the ports that registers reach are unknown")
+        wanted = {name: entry["direction"] for name, entry in found["ports"].items() if entry["register"] == "yes"}
+        for corner in CORNERS:
+            library = libraries[mode, corner]
+            if library is None:
+                continue
+            missing = []
+            for name, direction in sorted(wanted.items(), key=lambda item: bit_key(item[0])):
+                pin = library["pins"].get(name)
+                if pin is None:
+                    missing.append(name)
+                elif direction == "input":
+                    kinds = {arc["type"].split("_")[0] for arc in pin["arcs"] if arc["type"] in CONSTRAINT_TYPES}
+                    if not ({"setup", "recovery"} & kinds and {"hold", "removal"} & kinds):
+                        missing.append(name)
+                elif not any(arc["type"] in DELAY_TYPES for arc in pin["arcs"]):
+                    missing.append(name)
+            inputs = sum(1 for direction in wanted.values() if direction == "input")
+            arc_rows.append([mode, corner, inputs, len(wanted) - inputs, len(wanted) - len(missing), len(missing),
+                             compress(missing) if missing else "-"])
+            if missing:
+                problem(f"{mode} {corner}: {len(missing)} of {len(wanted)} ports that registers launch or capture have "
+                        f"no arc in the model, first {', '.join(missing[:3])}")
+        arc_lines.append(f"{mode}: {found['registers']} registers, {found['unclocked']} without a rising clock edge")
+    sections.append("PORTS THAT REGISTERS LAUNCH OR CAPTURE\n\nFrom the hand-off netlist, SPEF and SDC of each mode at "
+                    "TT. An input needs a setup and a hold (or recovery and removal) arc, an output a clock-to-output "
+                    "arc.\n\n" + "\n".join(arc_lines) + "\n\n"
+                    + table(("mode", "corner", "inputs", "outputs", "with arcs", "without", "ports without arcs"),
+                            arc_rows))
+    for mode, corner, inputs, outputs, with_arcs, without_arcs, _ in arc_rows:
+        print(f"{mode} {corner}: {inputs + outputs} ports that registers launch or capture, {with_arcs} with arcs, "
+              f"{without_arcs} without")
 
     # Sample ports
     reference = libraries["func", "ss"] or next((libraries["func", corner] for corner in CORNERS

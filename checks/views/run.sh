@@ -21,14 +21,31 @@ while [ $# -gt 0 ]; do
 done
 [ -n "$CHECK_OUT" ] || fail "no --out folder"
 mkdir -p "$CHECK_OUT" || fail "cannot create $CHECK_OUT"
-rm -f "$CHECK_OUT/result.json" "$CHECK_OUT/report.txt" "$CHECK_OUT/arcs.tsv"
+rm -f "$CHECK_OUT/result.json" "$CHECK_OUT/report.txt" "$CHECK_OUT/arcs.tsv" "$CHECK_OUT"/ports.*
 export CHECK_NAME CHECK_OUT
-need python3
+need python3 sta timeout
+[ -n "${FLOW_HOME:-}" ] || fail "FLOW_HOME is not set"
 [ -d "$views" ] || fail "views folder $views not found"
 views=$(cd "$views" && pwd) || fail "cannot enter $views"
 # Netlist of the views folder unless one is given
 [ -n "$netlist" ] || netlist="$views/borneo_djr.v"
 [ -f "$netlist" ] || fail "netlist $netlist not found"
 
+# PORTS THAT REGISTERS LAUNCH OR CAPTURE
+# One timer session for each mode on the hand-off netlist, SPEF and SDC, side by side
+[ -f "$views/borneo_djr.spef" ] || fail "SPEF $views/borneo_djr.spef not found"
+pids=()
+for mode in $modes; do
+  [ -f "$views/$mode.sdc" ] || fail "SDC $views/$mode.sdc not found"
+  CHECK_MODE=$mode CHECK_VIEWS=$views timeout 3600 sta -no_init -no_splash -exit checks/views/ports.tcl \
+    > "$CHECK_OUT/ports.$mode.log" 2>&1 &
+  pids+=($!)
+done
+index=0
+for mode in $modes; do
+  wait "${pids[$index]}" || fail "port session for $mode failed or timed out (log $CHECK_OUT/ports.$mode.log)"
+  index=$((index + 1))
+done
+
 # READING THE VIEWS
-judge "$views" "$netlist" "$CHECK_OUT" --modes "$modes" < checks/views/read_views.py
+judge "$views" "$netlist" "$CHECK_OUT" --modes "$modes" --ports "$CHECK_OUT" < checks/views/read_views.py
