@@ -10,7 +10,7 @@ ECO2_HOLD_CELLS ?= */HB1xp67_ASAP7_75t_R
 ECO2_MODES     := func shift capture
 ECO2_ENV       := FLOW_OUT=$(ECO2_OUT)
 
-.PHONY: eco2 eco2-views eco2-checks eco2-signoff eco2-image
+.PHONY: eco2 eco2-views eco2-checks eco2-signoff eco2-image eco2-measure
 
 eco2: $(ECO2_OUT)/final.gds $(ECO2_OUT)/reports/eco_cells.txt
 
@@ -151,6 +151,14 @@ eco2-signoff: eco2-views
 	$(MAKE) --no-print-directory eco2-checks || status=1; \
 	checks/views/run.sh --views $(ECO2_VIEWS) --modes "$(ECO2_MODES)" --out $(ECO2_CHECKS)/views || status=1; \
 	exit $$status
+
+# FIGURES FOR THE NEXT ECO
+# Power, leakage, cells by threshold flavour, delay cells and timing margins of
+# ECO 2's database, from the sign-off run and the own checks above.
+eco2-measure: $(ECO2_OUT)/final.odb
+	eco/measure.sh --db $(ECO2_OUT)/final.odb --spef $(ECO2_SPEF) --signoff-report build/signoff/eco2/report.json \
+	  --idle-result $(ECO2_CHECKS)/idle_power/result.json --hold-result $(ECO2_CHECKS)/hold_buffers/result.json \
+	  --out $(ECO2_CHECKS)/measure
 
 # LAYOUT PICTURE WITH THE NEW CELLS MARKED
 eco2-image: $(ECO2_OUT)/final.png
