@@ -2,7 +2,7 @@ suppress_message STA 1212
 suppress_message ORD 30
 set_thread_count $::env(CHECK_THREADS)
 
-source checks/libraries.tcl
+source checks/timer.tcl
 
 # Extracted or given SPEF, else the placement estimate when asked for
 proc read_parasitics {} {

@@ -53,6 +53,17 @@ database that is not routed yet, ``--placement`` takes the placement estimate
 instead, and the printed figures say so. Such a result is a progress figure, not
 a sign-off one. Tools use at most ``CHECK_THREADS`` threads (default 3).
 
+Timer sessions
+--------------
+
+Every timer session of the checks, and the views, reads the SEQ libraries from
+a run-time copy (``flow/clock_gate_liberty.tcl``). In the kit's ICG cells the
+falling ``CLK`` to ``GCLK`` arc is conditional on ``(ENA) + (!ENA * SE)``, and
+when ``SE`` is held at 1 (``scan_en`` in shift) OpenSTA takes that condition as
+true and disables the default arc, which carries the rising edge. The copy
+drops the condition, so an open gate passes both edges. The copy equals the one
+that the sign-off command's timer reads.
+
 Scan shift
 ----------
 
@@ -173,22 +184,34 @@ Hold buffers
 ------------
 
 Hold repair names the buffers that it inserts ``hold<N>``, and we take every
-instance of that name as a hold buffer. The script fails if one of them is not a
-buffer cell. The figure against the limit is the area of all hold buffers over
+instance of that name as a delay cell. The script fails if one of them is not a
+buffer cell. The figure against the limit is the area of all delay cells over
 the standard-cell area (macros, taps, fillers and decaps excluded), limit 10%.
-We also report which hold buffers each mode and corner needs, at SS, TT and FF
-for each mode that ``--modes`` names (``func`` and ``shift`` by default, and
-``capture`` as well on ECO 2's database). Each mode and corner is timed with its own
-constraints, propagated clocks and parasitics. For every hold buffer we take its
-own early delay (the mean of the rising and falling ``A`` to ``Y`` delays) and
-the hold slack through its output. Buffers in series, where one output feeds
-only the next buffer, form a chain, and the slack at the chain's last output
-covers every path through it. Buffers are taken out of a chain, shortest delay
-first, as long as their summed delay stays within that slack. The ones left are
-needed in that mode and corner. A buffer alone is therefore needed when the
-hold slack through it would be negative without its delay. The method ignores
-the change of load on the driver when a buffer is taken out, and a buffer that
-drives several loads is judged on its own slack and delay.
+
+We also report, for each mode that ``--modes`` names (``func`` and ``shift`` by
+default, ``capture`` as well on ECO 2's database) at SS, TT and FF, what each
+delay cell does. Each mode and corner is timed with its own constraints,
+propagated clocks and parasitics. For every cell we take the worst hold slack
+through its output, and its delay as the early arrival at its output less that
+at its input, on the transition of that slack, so that the derate and the
+input slew count. The slack without the cell is the slack through it less that
+delay. ``delay_cells.tsv`` lists both for every cell in every mode and corner.
+
+Cells in series, where one output feeds only the next cell, form a chain, and
+the slack at the chain's last output covers every path through it. Cells are
+taken out of a chain, shortest delay first, as long as the chain's end keeps
+the lesser of the margin and its slack before. The ones left are needed in
+that mode and corner. The check counts them, with their area, at a margin of
+0 ps (hold met) and of 10 ps, and also the cells needed in some mode and
+corner. The method ignores the wire and driver load that change when a cell is
+taken out, and a cell that drives several loads is judged on its own slack and
+delay, so the counts are estimates for planning an ECO, not a sign-off figure.
+
+A register whose clock pin sees no rising edge drops out of every path, and
+the figures of its mode would be incomplete. The check counts such clock pins
+in each mode and corner and fails on any. With the kit's clock gate Liberty
+(Timer sessions) it failed so in shift, on 17,058 of 17,553
+registers.
 
 Idle power
 ----------
@@ -287,16 +310,26 @@ Hand-off views
 We read the views of ``make views`` as an integrator would. From the abstract
 LEF we take the outline and every pin with its direction, layer and the edge
 that its shapes touch, and compare the pins with the ports of the final
-netlist, bit by bit and by direction. From each of the six Liberty models
-(``func`` and ``shift`` at SS, TT and FF) we read the cell's pins and its
-setup, hold, clock-to-output and clock tree arcs. Every model must have the
-LEF's pin set. The report lists the pins of each edge and layer, the insertion
-delay of each clock, a sample of ports with their setup and hold at each
-corner, the ports without arcs in each mode with what the SDC says about them,
-and the block's own worst setup and hold slack at each mode and corner next to
-them. Ports without arcs are listed, not judged, since the SDC leaves some
-unconstrained on purpose (resets without a hold check, the mode pins under case
-analysis).
+netlist, bit by bit and by direction. From each Liberty model (each mode at SS,
+TT and FF) we read the cell's pins and its setup, hold, clock-to-output and
+clock tree arcs. Every model must have the LEF's pin set. The report lists the
+pins of each edge and layer, the insertion delay of each clock, a sample of
+ports with their setup and hold at each corner, the ports without arcs in each
+mode with what the SDC says about them, and the block's own worst setup and
+hold slack at each mode and corner next to them.
+
+A port that a register launches or captures in a mode must have its arc in
+every model of that mode. The check finds those ports itself, in one timer
+session per mode on the hand-off netlist, SPEF and SDC at TT: an input counts
+when a path from it ends at a register's or macro's setup or hold check, an
+output when a path to it starts at a register's or macro's clock pin. Such an
+input needs a setup and a hold (or recovery and removal) arc, such an output
+a clock-to-output arc. Inputs whose paths all end under ``set_max_delay`` (the
+resets in ``func``) are not judged. The session must see a rising clock edge
+at every register, or the check fails. On release 1.3's shift models it failed
+with 363 of 573 ports without an arc. Other ports without arcs are listed, not
+judged, since the SDC leaves some unconstrained on purpose (resets without a
+hold check, the mode pins under case analysis).
 
 The models themselves are written without the SDC's input driving cell, so
 that the integrator's own driver is the only one counted: the view script reads

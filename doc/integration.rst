@@ -590,7 +590,9 @@ The Makefile builds every view from a clean checkout with the installed tools.
    * - SPEF
      - parasitics extracted from the routed database with the platform's rules
    * - reports
-     - hold-buffer area per mode and corner, idle power against full load
+     - delay cells with the hold slack through each and without it, per mode
+       and corner, the cells needed and placed, and idle power against full
+       load
 
 The SRAM Liberty views of the kit are typical only (clock to output 218 ps, setup
 and hold 50 ps). We apply a 10% derate to them at every corner, and every figure
@@ -598,6 +600,46 @@ that rests on them is an estimate: SRAM read and write paths in the block's
 timing, the block's Liberty arcs through those paths, and the SRAM part of the
 power. The macro abstracts are the kit's, so the block's DRC and LVS treat the
 macros as the kit does.
+
+Models by mode
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - chip mode
+     - model
+     - what it leaves out
+   * - functional
+     - ``borneo_djr_func_<corner>.lib``
+     - ``scan_out`` (held at 0 by ``test_mode``), ``scan_en`` and
+       ``test_mode`` (held), ``scan_clk``, hold on the four resets (the SDC
+       bounds them by ``set_max_delay`` only), and the input bits that the
+       block does not use
+   * - scan shift
+     - ``borneo_djr_shift_<corner>.lib``
+     - the functional clocks (not used in test mode), ``scan_en`` and
+       ``test_mode`` (held), and the unused input bits
+   * - scan capture
+     - ``borneo_djr_capture_<corner>.lib``
+     - as for shift
+
+From release 1.4 the shift models time every register. Earlier shift models
+(releases 1.0 to 1.3) left out the registers behind clock gates, 409 non-clock
+ports without an arc in release 1.3's, ``scan_in[14:0]`` and ``scan_out[11:0]``
+among them. In the kit's ICG Liberty the falling ``CLK`` to ``GCLK`` arc is
+conditional on ``(ENA) + (!ENA * SE)``, and with ``SE`` held at 1 OpenSTA
+disables the default arc, so no rising edge passed an open gate. The models
+are now written with that condition taken off in a run-time copy of the kit's
+file, as the sign-off command's timer reads it, from the same constraints
+(``shift.sdc``, without ``set_driving_cell``). Because the scan flops' ``D`` and
+``SI`` checks do not depend on ``SE``, the shift and capture models of a corner
+are the same but for their names. Use release 1.4's models only.
+
+A chip that reads our ICG cells in its own OpenSTA sessions with ``scan_en``
+held at 1 meets the same fault at the top level. It must read the kit's SEQ
+libraries the same way, or leave ``scan_en`` free in shift as our flow does.
 
 Open at hand-off
 ----------------
@@ -616,15 +658,6 @@ Margins that the chip should know, release 1.3 (runs eco2-1 and release-1.3):
 * Setup in functional mode at SS is met by 9.46 ps (9.6 in release 1.2).
 * ``scan_en`` reaches every scan flop and clock gate with 1.5 ns of setup slack
   at SS when the tester drives it 4 ns after the edge.
-
-The shift models leave out the registers behind clock gates. The shift
-constraints hold ``scan_en`` at 1, and the timer passes no clock edge through
-a clock gate whose ``SE`` is held at 1, so in release 1.3's shift models 409
-non-clock ports have no arc, ``scan_in[14:0]`` and ``scan_out[11:0]`` among
-them. This is so in every release. The block's own sign-off times shift in
-full, and the capture models have arcs for every functional port. A chip that
-times its scan shift against the block's models should add ``scan_in`` and
-``scan_out`` budgets of its own until the shift models are rewritten.
 
 We read the views as an integrator would with the views check (Own sign-off
 checks, Hand-off views). In run route-3, and again in run release-1.2 on

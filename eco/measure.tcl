@@ -18,24 +18,8 @@ puts $figures "corner $corner"
 # CLOCKED REGISTERS
 # A register whose clock pin sees no rising edge is left out of every path in
 # this mode, and the slacks below would be incomplete without a sign of it.
-set registers 0
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  incr registers
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set rising 0
-  while {[$paths has_next]} {
-    if {[string match "*clock prop*" [[$paths next] tag]]} {
-      set rising 1
-      break
-    }
-  }
-  $paths finish
-  if {!$rising} {
-    lappend unclocked [get_full_name $pin]
-  }
-}
+set registers [llength [all_registers -clock_pins]]
+set unclocked [unclocked_register_pins]
 puts $figures "registers $registers"
 puts $figures "registers_unclocked [llength $unclocked]"
 foreach pin [lrange $unclocked 0 19] {

@@ -1,4 +1,4 @@
-source checks/libraries.tcl
+source checks/timer.tcl
 set mode $::env(CHECK_MODE)
 set views $::env(CHECK_VIEWS)
 
@@ -17,23 +17,8 @@ sta::worst_slack_cmd max
 # CLOCKED REGISTERS
 # A register without a rising clock edge here would hide its ports, so the
 # count goes into the table and the judgement fails on it.
-set registers 0
-set unclocked 0
-foreach pin [all_registers -clock_pins] {
-  incr registers
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  set rising 0
-  while {[$paths has_next]} {
-    if {[string match "*clock prop*" [[$paths next] tag]]} {
-      set rising 1
-      break
-    }
-  }
-  $paths finish
-  if {!$rising} {
-    incr unclocked
-  }
-}
+set registers [llength [all_registers -clock_pins]]
+set unclocked [llength [unclocked_register_pins]]
 
 # PORTS THAT REGISTERS LAUNCH OR CAPTURE
 # An input counts when a path from it ends at a register's or a macro's timing

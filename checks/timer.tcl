@@ -17,3 +17,25 @@ proc read_corner_libraries {corner} {
     read_liberty $lib_dir/$macro.lib
   }
 }
+
+# Register clock pins that see no rising clock edge, by full name. Such a
+# register drops out of every path, so a session that counts slack must know.
+proc unclocked_register_pins {} {
+  sta::worst_slack_cmd max
+  set unclocked {}
+  foreach pin [all_registers -clock_pins] {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    set rising 0
+    while {[$paths has_next]} {
+      if {[string match "*clock prop*" [[$paths next] tag]]} {
+        set rising 1
+        break
+      }
+    }
+    $paths finish
+    if {!$rising} {
+      lappend unclocked [get_full_name $pin]
+    }
+  }
+  return $unclocked
+}
