@@ -26,3 +26,15 @@ proc check_corner {} {
 proc is_physical_only {master} {
   return [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]
 }
+
+# The database at one corner in one mode, timed with its own constraints and
+# propagated clocks
+proc read_mode_timing {mode corner} {
+  read_db $::env(CHECK_DB)
+  read_corner_libraries $corner
+  read_parasitics
+  set ::clock_tree_built 1
+  read_sdc constraints/$mode.sdc
+  set_propagated_clock [all_clocks]
+  sta::worst_slack_cmd min
+}

@@ -3,13 +3,7 @@ set corner [check_corner]
 set mode $::env(CHECK_MODE)
 set out $::env(CHECK_OUT)
 
-read_db $::env(CHECK_DB)
-read_corner_libraries $corner
-read_parasitics
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-sta::worst_slack_cmd min
+read_mode_timing $mode $corner
 
 set figures [open $out/$mode.$corner.txt.[pid] w]
 puts $figures "mode $mode"

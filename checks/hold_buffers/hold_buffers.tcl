@@ -2,13 +2,7 @@ source checks/common.tcl
 set corner [check_corner]
 set mode $::env(CHECK_MODE)
 
-read_db $::env(CHECK_DB)
-read_corner_libraries $corner
-read_parasitics
-set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
-sta::worst_slack_cmd min
+read_mode_timing $mode $corner
 
 # CLOCKED REGISTERS
 # A register whose clock pin sees no rising edge is left out of every path in
