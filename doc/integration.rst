@@ -644,12 +644,15 @@ libraries the same way, or leave ``scan_en`` free in shift as our flow does.
 Open at hand-off
 ----------------
 
-Release 1.3 is signed off: the sign-off command gives SIGNOFF PASS on ECO 2's
-configuration, in ``func``, ``shift`` and ``capture`` (run release-1.3), as it
-did on the release configuration and ECO 1's for release 1.2 (run
-release-1.2). Nothing stands in the sign-off pending list.
+Release 1.4 is signed off: the sign-off command gives SIGNOFF PASS on ECO 2's
+configuration, in ``func``, ``shift`` and ``capture`` (run release-1.4), as it
+did for release 1.3 (run release-1.3) on the same database, and on the release
+configuration and ECO 1's for release 1.2 (run release-1.2). Release 1.4
+changes only the shift models and the reports (Models by mode). Nothing stands
+in the sign-off pending list.
 
-Margins that the chip should know, release 1.3 (runs eco2-1 and release-1.3):
+Margins that the chip should know, releases 1.3 and 1.4 (runs eco2-1,
+release-1.3 and release-1.4):
 
 * ``clk_core`` skew at SS is 77.9 ps against 80 ps.
 * Hold in shift and capture at FF is met by 9.7 ps (+9.735; +2.256 in release

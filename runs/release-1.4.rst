@@ -40,10 +40,10 @@ latch_posedge_precontrol``, ``GCLK`` state function ``CLK & IQ``) give
 ``CLK`` to ``GCLK`` three timing groups: a default one with rise and fall
 tables, a ``combinational_fall`` group with ``when : "(ENA) + (!ENA * SE)"``
 and a ``combinational_fall`` group with ``when : "(!ENA * !SE)"``. With
-``scan_en`` held at 1 the first condition is true whatever ``ENA`` is. OpenSTA
-then treats the default group as the fallback of a conditional arc whose
-condition holds, and disables it by constant. Only the conditional falling
-arc is left, so a falling edge passes the open gate and a rising one does not.
+``scan_en`` held at 1 the first condition is true whatever ``ENA`` is, and
+OpenSTA then disables the default group by constant, as the lines above show.
+Only the conditional falling arc is left, so a falling edge passes the open
+gate and a rising one does not.
 Counted at the register clock pins in shift (TT): 495 of 17,553 see a rising
 edge with the kit's files.
 
@@ -258,7 +258,109 @@ instead of the mean arc delay. With the kit's files the new check fails::
 How it ran
 ----------
 
-@@RUN@@
+The checkout was a clean clone of 9b9b470 (release 1.3's build inputs) under
+``/var/cache``, with ``build/`` linked to an empty folder there and the locked
+limits beside it. The databases were built there first, by
+``make NUM_THREADS=12`` on the release flow's GDS and abstract, ``eco1``,
+``eco2`` and their abstracts, while the view and check scripts were still
+being written. The checkout was then moved on (fast forward) to 5d02586, the
+first commit with every script of this release, and ``make signoff
+NUM_THREADS=12`` ran in it. It found every database stage up to date by its
+content stamps (no flow or ECO script changed), so it wrote the 21 Liberty
+models again and ran the sign-off. The database build and the sign-off were two
+make commands in one checkout and one build folder, not one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+     - result
+   * - release 1.1 flow, synthesis to GDS and abstract
+     - 58 min (detailed route 1,911 s)
+     - DEF, netlist and database equal to run release-1.3's byte for byte
+   * - ECO 1 to GDS and abstract
+     - 26 min (ECO route 1,081 s)
+     - the same
+   * - ECO 2 to GDS and abstract
+     - 31 min (ECO route 1,165 s, 0 violations)
+     - the same
+   * - ``make signoff``: 21 Liberty models
+     - 18 min (41 to 59 s a model)
+     - ``func`` and ``capture`` models equal to release 1.3's byte for byte,
+       every ``shift`` model new
+   * - sign-off, ECO 2 configuration
+     - 25 min
+     - SIGNOFF PASS borneo_djr-eco2, 30 passed
+   * - own checks and views check
+     - 39 min
+     - every check passes; each figure of clock tree, idle power, scan shift,
+       scan capture, scan enable, SLVT and utilization equal to run
+       release-1.3's; hold buffers and views as above
+
+The database build took 1 h 59 min (7,145 s, 19:38 to 21:37 UTC) and
+``make signoff`` exited 0 after 1 h 22 min (4,892 s, 21:37 to 22:59). The GDS files differ from
+run release-1.3's only in the time stamps of their BGNLIB and BGNSTR records
+(168 or 169 of 13.7 million records, compared record by record).
+
+The verdict lines::
+
+    PASS  mutants      2 of 2 items passed, 1374 s
+    PASS  gatesim      24 of 24 items passed, 1492 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS borneo_djr-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Of the 114 sign-off figures, all but the RTL simulation's run time equal run
+release-1.3's: setup +9.457 ps (func, SS), hold +9.735 ps (shift and capture,
+FF), func hold +11.03 ps at FF, 90.0 mW, 68,899 placed cells; frozen 0 moved,
+117 added, 293 nets rerouted.
+
+Then ``signoff run signoff/borneo_djr_eco2.toml --release`` on the same build
+(27 minutes) gave the same verdict with the release bars::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS borneo_djr-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Figures for the next ECO
+------------------------
+
+``make eco2-measure`` on this run's build (ECO 2's database, the own checks'
+SPEF, this run's sign-off report, idle power and hold-buffer results) gives the
+figures that a power and area recovery is measured against. Every worst slack
+equals sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+   * - power at TT, workload (sign-off)
+     - 90.00 mW: internal 45.13, switching 7.19, leakage 1.69, clock 15.82,
+       sequential 3.36, combinational 1.82, macros 69.00
+   * - standard-cell leakage, ``func``
+     - 0.988 mW at SS, 0.146 mW at TT
+   * - idle share (idle power check)
+     - 13.97%
+   * - standard cells
+     - 68,899, 11,977.9 um2 (macros 12,815.9 um2)
+   * - delay cells placed
+     - 6,126, 620.34 um2 (6,001 HB4xp67, 117 HB1xp67, 8 BUFx4)
+   * - delay cells needed, 0 ps and 10 ps margin
+     - worst at FF in shift and capture: 1,133 and 3,174; in some mode and
+       corner 1,139 (116.3 um2) and 3,185 (322.1 um2)
+   * - cells by threshold flavour, clock network apart
+     - RVT 63,911 (10,866.9 um2), LVT 687 (78.4 um2), SLVT 0; clock network
+       RVT 353, LVT 217, SLVT 3,731 (979.1 um2), of which 2,586 clock gates
+   * - endpoints with hold slack under 10 ps
+     - one at FF in shift and in capture (``u_apb_regs.apb_prdata[7]_reg/D``,
+       +9.735 ps), none elsewhere
+   * - ``func`` endpoints with setup slack under 44 ps at SS
+     - 407
+
+Every SLVT cell is a clock network cell, which the recovery keeps. Outside the
+clock network the only cells below RVT are 687 LVT cells, and RVT is the
+highest threshold flavour of the kit's libraries.
 
 Not checked
 -----------
@@ -271,3 +373,8 @@ Not checked
   and it reads which ports reach registers at TT only, since the connections
   and case analysis are the same at every corner.
 - The models are read, not used: no chip is timed against them.
+- Release 1.1 and ECO 1 were built and their views written again in this run,
+  but not signed off again (``make release-signoff`` and ``make
+  eco1-signoff`` do that). Their ``func`` models are byte for byte run
+  release-1.3's and their shift models are new.
+- What runs eco2-1 and release-1.3 list as not checked holds here too.

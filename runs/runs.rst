@@ -149,6 +149,15 @@ Runs
      - 0
      - 0 router markers, DRC clean
      - 11,978 routed
+   * - release-1.4
+     - 9b9b470 for the databases, 5d02586 for ``make signoff``
+     - one ``make signoff`` from a clean checkout: release 1.1, ECO 1 and ECO 2 to GDS, views with the mended clock gate Liberty, ECO 2's sign-off configuration, own checks and views check with the port judgement, then ``--release`` (release 1.4)
+     - +9.46 (sign-off)
+     - 0
+     - +9.7 shift and capture FF, +11.0 func FF
+     - 0
+     - 0 router markers, DRC clean
+     - 11,978 routed
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -161,4 +170,4 @@ Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``route-3.rst`` (with ``route-3-hold-buffers.rst`` and
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
-``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``.
+``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``.

@@ -4,15 +4,16 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/eco2.png" width="600" alt="borneo_djr after ECO 2: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 117 delay cells of ECO 2 framed in red, most among the ingress FIFOs in the west">
 
-The block is **signed off** as release 1.3, in three modes: `func`, `shift` and `capture`. One `make signoff NUM_THREADS=12` on a clean checkout, with an empty build folder, built release 1.1, ECO 1 and ECO 2 with their views, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check with the capture simulation and the scan enable check, and the views check, and exited 0 after 3 h 45 min (run release-1.3, `runs/release-1.3.rst`); `--release` on ECO 2's configuration then passed on the same build. Its databases are byte for byte those of runs release-1.2 (release 1.1 and ECO 1) and eco2-1 (ECO 2, `runs/eco2.rst`), which built ECO 2 step by step first.
+The block is **signed off** as release 1.4, in three modes: `func`, `shift` and `capture`. In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check and the views check, and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build. The databases were built by a make command of their own, before the checkout moved on to the commit with this release's views and checks.
 
+- **Release 1.4** is commit 5d02586: release 1.3's database with views and reports that time every register in shift. The kit's clock gate Liberty makes OpenSTA disable the rising `CLK` to `GCLK` arc of a gate whose `SE` is held at 1, so release 1.3's shift models had no arc on 363 of the 573 ports that registers launch or capture, and the hold-buffer report read no slack through 6,060 of 6,126 delay cells in shift. The views and every own timing session now read a run-time copy of the kit's SEQ Liberty without that condition, as sign-off's timer does. The shift models have arcs on all 573 (874 arcs, equal to the capture models'), the views check fails when a port that a register launches or captures lacks its arc, and the hold-buffer report gives each delay cell's slack through it and without it in every mode and corner. The RTL, flow, ECO scripts, database and ID (`32'h444A_5202`) are release 1.3's, and so is every sign-off figure.
 - **Release 1.3** is commit b55baa9, release 1.2 with ECO 2 (its build inputs are those of 850eb0f, from which run release-1.3 was cloned; the checkout took b55baa9's recorded figures before the sign-off step). Capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
 - **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
 - **Release 1.1** is commit 2182f70, the release database of release 1.0 (RTL 25925da), signed off by `signoff/borneo_djr.toml` (SIGNOFF PASS, 29 checks, run release-1.1).
 
 ## Targets and measured results
 
-Every figure is release 1.3's, from run release-1.3 (each equal to run eco2-1's), unless another run is named.
+Every figure is release 1.4's, from run release-1.4 (each equal to run release-1.3's), unless another run is named.
 
 | target | limit | measured | source | state |
 | --- | --- | --- | --- | --- |
@@ -21,7 +22,7 @@ Every figure is release 1.3's, from run release-1.3 (each equal to run eco2-1's)
 | setup at SS, 5% OCV | no violation | +9.46 ps (func); shift and capture +4,696 ps | sign-off | closed |
 | hold at SS, TT, FF, every mode | no violation | +9.735 ps worst (shift and capture, FF); func +11.03 ps at FF | sign-off | closed |
 | slew, capacitance, fanout | no violation | none at any corner or mode; a port buffer on every port | sign-off | closed |
-| hold-buffer area | at most 10% of cell area | 5.18% as placed (620.3 of 11,977.9 um2); needed at FF 0.91% in func, 1.01% in capture | own check | closed |
+| hold-buffer area | at most 10% of cell area | 5.18% as placed (6,126 cells, 620.3 of 11,977.9 um2); needed to meet hold in some mode and corner 0.97% (1,139 cells), to keep 10 ps 2.69% (3,185), worst at FF in shift and capture | own check | closed |
 | clock skew per domain | at most 80 ps | clk_core 77.9 ps at SS, 60.6 at TT, 52.4 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
 | insertion delay | at most 350 ps | clk_core 314.7 ps at SS (from the port's first load); MAC and APB clocks up to 227.5 ps | own check | closed |
 | clock slew at TT | at most 60 ps | 34.6 ps | sign-off | closed |
@@ -48,11 +49,12 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 ## What is open
 
-- The shift Liberty models, of every release, leave out the registers behind clock gates: OpenSTA passes no clock edge through an `ICG` whose `SE` is held at 1, and the shift constraints hold `scan_en` at 1. In release 1.3's shift models 409 non-clock ports have no arc, `scan_in[14:0]` and `scan_out[11:0]` among them (views check, run eco2-1). The capture models have arcs for every functional port, and sign-off times shift in full, but a chip that times its scan shift against the shift models misses those chains. The hold-buffer check's shift figures leave out the same registers (6,060 of 6,126 hold buffers read no slack there), so only its func and capture figures are complete.
+- The shift Liberty models of releases 1.0 to 1.3 leave out the registers behind clock gates (above); only release 1.4's models are fit for shift timing at the chip. A chip that reads the kit's ICG cells in its own OpenSTA session with `scan_en` held at 1 meets the same fault (integration notes, Models by mode). The views check does not judge inputs whose paths all end under `set_max_delay` (the resets in `func`).
+- The hold-buffer report's slack without a cell is the slack through it less the cell's own delay: the wire and driver load that change when the cell is taken out are not timed.
 - The release's ECO stage (`flow/eco.sh`) extracts parasitics in the session that repairs and writes the database. Extraction rewrites the routed wires, and a database written so does not route (2.5 million router markers in ECO 2's first try, `runs/eco2.rst`). Releases 1.1 and 1.2 never ran a repair pass. ECO 2 repairs on a SPEF from a session of its own (`eco/capture_repair.tcl`) and runs the stage for timing only.
 - `eco/route.tcl` repeats the detailed route and marker count of `flow/eco_route.tcl` (17 lines), which stays as release 1.1 built it.
 - Mutant 23 (`u_packet_control.busy` stuck at 0) survives both benches. Two proofs that would show it equivalent stayed undecided (`runs/mutants-3.rst`, `runs/mutants-4.rst`). At a release only the design's own bench counts: 28 of 30 mutants caught (bar 85%), with mutant 19 caught only by the second bench.
-- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit (78.0 in release 1.1). Hold in shift and capture at FF is +9.735 ps in release 1.3 (+2.256 in release 1.2), above the 4 to 6 ps by which flat timing of a chip on this kit has read hold inside a block worse than the block alone; func setup at SS is +9.46 ps.
+- Thin margins: the skew of `clk_core` at SS is 77.9 ps of its 80 ps limit (78.0 in release 1.1). Hold in shift and capture at FF is +9.735 ps from release 1.3 on (+2.256 in release 1.2), above the 4 to 6 ps by which flat timing of a chip on this kit has read hold inside a block worse than the block alone; func setup at SS is +9.46 ps.
 - The capture simulation runs without delays. It checks the function of the capture cycle, and its timing rests on sign-off. A swap of two flops in the chain map that both hold their value through the capture is not seen by it.
 - In the RTL, the playout scheduler's `eligible` table and the APB read decode are indexed past their ends in states that the function never reaches (the capture simulation's all-ones pattern, 102 values on 60 flops left uncompared there, `runs/eco2.rst`).
 - Liberty models written before b7aea1d (release 1.1 as built at 2182f70, run eco1-1) count the constraints' input driving cell into every arc; only models from b7aea1d on are fit for hand-off. The views check reads the models' pins and arcs but times no chip against them.
@@ -77,7 +79,7 @@ Run records are in `runs/` (table in `runs/runs.rst`).
 
 ## Building and testing
 
-Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, and `rumur` (Debian package) for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
+Tools: the `signoff` command (the project's sign-off), Yosys with `read_slang`, OpenROAD with OpenSTA (`sta`, for the views check), Verilator, Icarus Verilog 13, KLayout, Python 3 with pytest, and `rumur` (Debian package) for `make model`. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make test`, which `.ci/run` calls (with `-k`, so that every target reports). Its targets:
 
@@ -90,6 +92,6 @@ The test command is `make test`, which `.ci/run` calls (with `-k`, so that every
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 
-Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes its views; `make eco2` applies ECO 2 to ECO 1's database (about 40 minutes, 24 of them in the detailed route, run eco2-1) and `make eco2-views` writes release 1.3's views, three modes at three corners. `make signoff` builds all three and signs off release 1.3: the sign-off command on ECO 2's configuration, the own checks with the capture simulation and the scan enable check, and the views check. `make release-signoff` and `make eco1-signoff` sign off release 1.1 and ECO 1 the same way. Each sign-off run takes about 30 minutes and 14 to 20 GB. Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.3), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
+Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes its views; `make eco2` applies ECO 2 to ECO 1's database (about 40 minutes, 24 of them in the detailed route, run eco2-1) and `make eco2-views` writes release 1.4's views, three modes at three corners. `make signoff` builds all three and signs off release 1.4: the sign-off command on ECO 2's configuration, the own checks with the capture simulation and the scan enable check, and the views check. `make release-signoff` and `make eco1-signoff` sign off release 1.1 and ECO 1 the same way. Each sign-off run takes about 30 minutes and 14 to 20 GB. `make eco2-measure` then gives the figures that an ECO is measured by (power, leakage, cells by threshold flavour, delay cells, timing margins per mode and corner). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.4), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
 
 Make `build/` a link to a folder outside the work tree before building.
