@@ -12,6 +12,7 @@ include flow/flow.mk
 include flow/views.mk
 include eco/eco1.mk
 include eco/eco2.mk
+include eco/eco3.mk
 include model/model.mk
 
 # CHECKS RUN ON EVERY LANDING
@@ -47,10 +48,11 @@ own-checks: $(CHECK_DB)
 
 # FULL SIGN-OFF
 # The release flow to GDS and its views, ECO 1 on the released database and
-# ECO 2 on ECO 1's, each with its views. The sign-off is release 1.3's: the
+# ECO 2 on ECO 1's, each with its views. The sign-off is release 1.4's: the
 # command, the own checks with the capture simulation, and the views check,
 # all run before the target reports a failure. Release 1.1 and ECO 1 keep
-# targets of their own.
+# targets of their own, and ECO 3 (release 1.5) has its own until it is laid
+# out.
 signoff: views eco1-views eco2-views
 	@$(MAKE) --no-print-directory eco2-signoff
 
@@ -62,4 +64,4 @@ release-signoff: views
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco1 build/eco2 build/signoff build/model build/checks
+	rm -rf build/flow build/eco1 build/eco2 build/eco3 build/signoff build/model build/checks

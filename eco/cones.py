@@ -4,6 +4,7 @@ import argparse
 import gzip
 import hashlib
 import json
+import os
 import random
 import re
 import subprocess
@@ -17,6 +18,8 @@ CONSTANT = re.compile(r"^\d+'[bB]([01])$")
 DRIVE = re.compile(r"^(.+?)x(?:p?\d+)f?_ASAP7_75t_(?:R|L|SL)$")
 WIDTH = 8192                  # random patterns per signal
 RARE = WIDTH // 64            # a net set this seldom is never matched by patterns alone
+GAINED_NAND = "NAND2x1_ASAP7_75t_R"
+GAINED_OAI = "OAI21x1_ASAP7_75t_R"
 
 
 # LIBERTY
@@ -288,6 +291,31 @@ def endpoints(design):
     return points
 
 
+def new_registers(old, new, points, db_cells):
+    """Registers that only the new netlist has, each with a register of the database on its clock."""
+    names = sorted({inst for inst, _ in points if inst != "port"})
+    if any(inst == "port" for inst, _ in points):
+        sys.exit("cones: the new netlist has ports that the old one lacks")
+    clocks = {}
+    for inst, (master, pins) in new.netlist.cells.items():
+        if inst in old.netlist.cells and inst in db_cells and "CLK" in pins and not new.is_logic(inst):
+            clocks.setdefault(new.resolve(pins["CLK"]), []).append(inst)
+    registers = []
+    for name in names:
+        master, pins = new.netlist.cells[name]
+        if not re.match(r"^DFFHQNx\d_ASAP7_75t_(R|L|SL)$", master) or set(pins) != {"CLK", "D", "QN"}:
+            sys.exit(f"cones: added cell {name} ({master}) is not a plain flip-flop")
+        peers = clocks.get(new.resolve(pins["CLK"]))
+        if not peers:
+            sys.exit(f"cones: added register {name} has a clock that no register of the database has")
+        # The peer that shares most of the name is taken, as the one in the same unit
+        prefix = lambda other: len(os.path.commonprefix([other, name]))
+        peer = max(sorted(peers), key=prefix)
+        registers.append({"name": name, "master": master, "clock_like": peer,
+                          "data": pins["D"], "outputs": {"QN": pins["QN"]}})
+    return registers
+
+
 def prove(pairs, old, new, folder):
     """Names of the pairs whose two nets are not proved equal by z3."""
     lines = ["(set-option :produce-models false)"]
@@ -326,15 +354,17 @@ def main():
     db_cells = {inst: master for inst, (master, _) in Netlist(args.db_netlist).cells.items()}
 
     # CHANGED ENDPOINTS
-    # Patterns show a change; equal patterns are confirmed by proof.
+    # Patterns show a change; equal patterns are confirmed by proof. A register
+    # may be added, but none may go.
     old_points = endpoints(old)
     new_points = endpoints(new)
-    if set(old_points) != set(new_points):
-        missing = sorted(set(old_points) ^ set(new_points))[:5]
-        sys.exit(f"cones: the netlists differ in registers, macros or ports, first {missing}")
+    if set(old_points) - set(new_points):
+        missing = sorted(set(old_points) - set(new_points))[:5]
+        sys.exit(f"cones: the new netlist lacks registers, macros or ports, first {missing}")
+    registers = new_registers(old, new, set(new_points) - set(old_points), db_cells)
     changed = []
     to_prove = []
-    for point in sorted(new_points):
+    for point in sorted(old_points):
         old_value = old.value(old_points[point])
         new_value = new.value(new_points[point])
         if old_value != new_value:
@@ -370,67 +400,179 @@ def main():
         existing.setdefault(value, reference)
         existing.setdefault(~value & mask, None)
 
+    # CLOCK GATE ENABLES
+    # A register whose gated clock changed only by its gate's enable keeps its
+    # clock: the old gate, which drives exactly the same registers, takes the
+    # new enable instead.
+    gate_moves = {}
+    gained = []
+    for point in [point for point in changed if point[0] != "port" and point[1] == "CLK"]:
+        old_clock = old.resolve(old.netlist.cells[point[0]][1]["CLK"])
+        old_driver = old.driver.get(old_clock)
+        new_driver = new.driver.get(new.resolve(new.netlist.cells[point[0]][1]["CLK"]))
+        old_gated = old_driver and old_driver[0] == "cell" and is_clock_gate(old.netlist.cells[old_driver[1]][0])
+        new_gated = new_driver and new_driver[0] == "cell" and is_clock_gate(new.netlist.cells[new_driver[1]][0])
+        if new_gated and not old_gated:
+            gained.append((point[0], new_driver[1], old_clock))
+            continue
+        if not (old_gated and new_gated):
+            sys.exit(f"cones: the clock of {point[0]} changed other than by a clock gate's enable")
+        if gate_moves.setdefault(old_driver[1], new_driver[1]) != new_driver[1]:
+            sys.exit(f"cones: the registers of gate {old_driver[1]} are split over new gates")
+    gate_reconnect = []
+    for old_gate, new_gate in sorted(gate_moves.items()):
+        def gated(design, gate):
+            clock = design.resolve(design.netlist.cells[gate][1]["GCLK"])
+            return {inst for inst, (_, pins) in design.netlist.cells.items()
+                    if "CLK" in pins and design.resolve(pins["CLK"]) == clock}
+        if gated(old, old_gate) != gated(new, new_gate):
+            sys.exit(f"cones: gates {old_gate} and {new_gate} drive different registers")
+        if old_gate not in db_cells:
+            sys.exit(f"cones: gate {old_gate} is not in the database")
+        old_pins, new_pins = old.netlist.cells[old_gate][1], new.netlist.cells[new_gate][1]
+        for pin in ("CLK", "SE"):
+            if old.value(old_pins[pin]) != new.value(new_pins[pin]):
+                sys.exit(f"cones: gates {old_gate} and {new_gate} differ in {pin}")
+        gate_reconnect.append((old_gate, new.resolve(new_pins["ENA"])))
+    changed = [point for point in changed if point[0] == "port" or point[1] != "CLK"]
+
+    # A register that the new netlist gates where the old one did not keeps its
+    # free clock, and takes the enable as a feedback mux in front of D:
+    # next = ENA ? D : Q, with Q = !QN, as OAI21(ENA, QN, NAND2(ENA, D)).
+    gained_inputs = {}
+    for inst, gate, old_clock in gained:
+        gate_pins = new.netlist.cells[gate][1]
+        if old.value(old_clock) != new.value(gate_pins["CLK"]) or new.value(gate_pins["SE"]) != 0:
+            sys.exit(f"cones: gate {gate} of {inst} is not on the register's old clock with SE low")
+        gained_inputs[inst] = (new.resolve(gate_pins["ENA"]), new.resolve(new.netlist.cells[inst][1]["D"]),
+                               new.resolve(new.netlist.cells[inst][1]["QN"]))
+    changed = [point for point in changed if point[0] not in gained_inputs]
+
     # CONE COPY
-    added = []
-    made = {}
+    # A reused net that the proof refutes (patterns can miss a difference that
+    # only rare inputs show) is banned, and its cone is copied in the next round.
+    banned = set()
+    for attempt in range(8):
+        added = []
+        made = {}
 
-    def reference(net):
-        net = new.resolve(net)
-        if net in made:
+        register_outputs = {}
+        for register in registers:
+            for pin, net in register["outputs"].items():
+                register_outputs[new.resolve(net)] = {"kind": "register", "inst": register["name"], "pin": pin}
+
+        # An output of a register, macro or port that both netlists and the
+        # database have is itself, even where its pattern was set aside above
+        # because an inverter of it was met first.
+        def kept_output(leaf):
+            words = leaf.split()
+            if words[0] == "port" and old.driver.get(words[1]) == ("port", words[1]):
+                return {"kind": "port", "name": words[1], "net": words[1]}
+            if words[0] == "cell" and words[1] in old.netlist.cells and words[1] in db_cells:
+                for net, driver in old.driver.items():
+                    if driver == ("cell", words[1], words[2]):
+                        return {"kind": "pin", "inst": words[1], "pin": words[2], "net": net}
+            return None
+
+        def reference(net):
+            net = new.resolve(net)
+            if net in made:
+                return made[net]
+            source = new.source(net)
+            found = None if net in banned else existing.get(new.value(net))
+            if net in register_outputs:
+                made[net] = register_outputs[net]
+            elif source[0] == "const":
+                made[net] = {"kind": "const", "value": source[1]}
+            elif source[0] == "leaf" and kept_output(source[1]):
+                made[net] = kept_output(source[1])
+            elif found is not None:
+                made[net] = found
+            elif source[0] != "cell" or is_clock_gate(new.netlist.cells[source[1]][0]):
+                sys.exit(f"cones: net {net} of the new netlist has no counterpart in the database")
+            else:
+                inst, pin = source[1], source[2]
+                index = len(added)
+                cell = {"name": f"{args.prefix}_{index}", "master": new.netlist.cells[inst][0], "source": inst,
+                        "output": pin, "net": f"{args.prefix}_net_{index}", "inputs": {}}
+                added.append(cell)
+                made[net] = {"kind": "new", "net": cell["net"], "new_net": net}
+                for input_pin, input_net in sorted(new.inputs(inst).items()):
+                    cell["inputs"][input_pin] = reference(input_net)
             return made[net]
-        source = new.source(net)
-        found = existing.get(new.value(net))
-        if source[0] == "const":
-            made[net] = {"kind": "const", "value": source[1]}
-        elif found is not None:
-            made[net] = found
-        elif source[0] != "cell" or is_clock_gate(new.netlist.cells[source[1]][0]):
-            sys.exit(f"cones: net {net} of the new netlist has no counterpart in the database")
-        else:
-            inst, pin = source[1], source[2]
-            index = len(added)
-            cell = {"name": f"{args.prefix}_{index}", "master": new.netlist.cells[inst][0], "source": inst,
-                    "output": pin, "net": f"{args.prefix}_net_{index}", "inputs": {}}
-            added.append(cell)
-            made[net] = {"kind": "new", "net": cell["net"], "new_net": net}
-            for input_pin, input_net in sorted(new.inputs(inst).items()):
-                cell["inputs"][input_pin] = reference(input_net)
-        return made[net]
 
-    reconnect = []
-    for point in changed:
-        signal = reference(new_points[point])
-        if point[0] == "port":
-            reconnect.append({"port": point[1], "signal": signal})
-        else:
-            reconnect.append({"inst": point[0], "pin": point[1], "signal": signal})
+        # Each item: the plan's reconnection, and the new netlist's net it must equal
+        reconnect = []
+        targets = []
+        for register in registers:
+            reconnect.append({"inst": register["name"], "pin": "D", "signal": reference(register["data"])})
+            targets.append(new.resolve(register["data"]))
+        for gate, enable in gate_reconnect:
+            reconnect.append({"inst": gate, "pin": "ENA", "signal": reference(enable)})
+            targets.append(enable)
+        for inst, (enable, data, output) in sorted(gained_inputs.items()):
+            # Each cell is listed before its inputs are referenced, which may list more
+            nand = {"name": f"{args.prefix}_{len(added)}", "master": GAINED_NAND, "source": f"enable of {inst}",
+                    "output": "Y", "net": f"{args.prefix}_net_{len(added)}", "inputs": {}}
+            added.append(nand)
+            nand["inputs"] = {"A": reference(enable), "B": reference(data)}
+            hold = {"name": f"{args.prefix}_{len(added)}", "master": GAINED_OAI, "source": f"enable of {inst}",
+                    "output": "Y", "net": f"{args.prefix}_net_{len(added)}", "inputs": {}}
+            added.append(hold)
+            hold["inputs"] = {"A1": reference(enable), "A2": reference(output), "B": {"kind": "new", "net": nand["net"]}}
+            reconnect.append({"inst": inst, "pin": "D", "signal": {"kind": "new", "net": hold["net"]}})
+            targets.append(None)
+        for point in changed:
+            signal = reference(new_points[point])
+            if point[0] == "port":
+                reconnect.append({"port": point[1], "signal": signal})
+            else:
+                reconnect.append({"inst": point[0], "pin": point[1], "signal": signal})
+            targets.append(new_points[point])
 
-    # PATCH PROOF
-    # Each changed endpoint, as patched from reused old nets and copied cells,
-    # must equal the new netlist.
-    patched_lines = []
-    for cell in added:
-        for input_pin, signal in cell["inputs"].items():
-            if signal["kind"] in ("pin", "port") and signal["net"] not in old.driver and not CONSTANT.match(signal["net"]):
-                sys.exit(f"cones: reused net {signal['net']} has no driver")
-    checks = []
-    for item, point in zip(reconnect, changed):
-        signal = item["signal"]
-        if signal["kind"] == "new":
-            continue
-        if signal["kind"] == "const":
-            continue
-        checks.append((point, signal["net"], new_points[point]))
-    reused = [(f"reuse {signal['net']}", signal["net"], new_net)
-              for new_net, signal in made.items() if signal["kind"] in ("pin", "port")]
-    wrong = prove(reused + checks, old, new, folder) if reused or checks else []
-    if wrong:
-        sys.exit(f"cones: {len(wrong)} reused nets are not proved equal, first {wrong[0]}")
+        # PATCH PROOF
+        # Each changed endpoint, as patched from reused old nets and copied cells,
+        # must equal the new netlist.
+        for cell in added:
+            for input_pin, signal in cell["inputs"].items():
+                if signal["kind"] in ("pin", "port") and signal["net"] not in old.driver and not CONSTANT.match(signal["net"]):
+                    sys.exit(f"cones: reused net {signal['net']} has no driver")
+        checks = []
+        for item, target in zip(reconnect, targets):
+            signal = item["signal"]
+            if signal["kind"] in ("pin", "port"):
+                checks.append((f"{item.get('inst', 'port')}/{item.get('pin', item.get('port'))}", signal["net"], target))
+        reused = [(f"reuse {signal['net']} as {new_net}", signal["net"], new_net)
+                  for new_net, signal in made.items() if signal["kind"] in ("pin", "port")]
+        wrong = prove(reused + checks, old, new, folder) if reused or checks else []
+        refuted = {label.split()[-1] for label in wrong if label.startswith("reuse ")}
+        if not wrong:
+            break
+        if not refuted or attempt == 7:
+            sys.exit(f"cones: {len(wrong)} reused nets are not proved equal, first {', '.join(wrong[:5])}")
+        print(f"cones: round {attempt + 1} reused {len(reused)} nets, {len(refuted)} refuted and copied instead")
+        banned |= refuted
 
-    json.dump({"cells": added, "reconnect": reconnect}, open(args.plan, "w"), indent=1)
+    if len({cell["name"] for cell in added}) != len(added):
+        sys.exit("cones: two copied cells share a name")
+    plan = {"cells": added, "reconnect": reconnect}
+    if registers:
+        plan["registers"] = [{key: register[key] for key in ("name", "master", "clock_like", "outputs")}
+                             for register in registers]
+    json.dump(plan, open(args.plan, "w"), indent=1)
     with open(args.report, "w") as report:
         report.write(f"endpoints compared {len(new_points)}\n")
         report.write(f"endpoints proved unchanged {len(to_prove) - len(unproved)}\n")
+        if registers:
+            report.write(f"registers added {len(registers)}\n")
+            for register in registers:
+                report.write(f"  {register['name']} {register['master']}, clock as {register['clock_like']}\n")
+        if gained_inputs:
+            report.write(f"registers gated by the new netlist, kept on their clock with an enable in front of D {len(gained_inputs)}\n")
+        if gate_reconnect:
+            report.write(f"clock gate enables changed {len(gate_reconnect)}\n")
+            for gate, enable in gate_reconnect:
+                report.write(f"  {gate} (as {gate_moves[gate]})\n")
         report.write(f"endpoints changed {len(changed)}\n")
         for point in changed:
             report.write(f"  {point[0]}/{point[1]}\n")

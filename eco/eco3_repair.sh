@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# ECO 3 timing repair on the routed database, in func, shift and capture.
+# Each mode is timed in a session of its own, which extracts and writes its
+# SPEF. Where a mode misses, the repair sessions read those SPEFs and never
+# extract (see eco/capture_repair.tcl): func (setup and hold), then shift and
+# capture (hold), every unchanged cell locked. The changed nets are routed
+# again and all three modes timed once more. The repaired database is kept
+# only if its worst slack is better.
+set -euo pipefail
+
+out=$FLOW_OUT
+openroad="openroad -no_init -no_splash -threads $NUM_THREADS -exit"
+report=$out/reports/eco.txt
+work=$out/eco
+modes="func shift capture"
+rm -rf "$work"
+mkdir -p "$work" "$out/reports"
+: > "$report"
+
+time_modes() {
+  local db=$1 label=$2 pids=()
+  for mode in $modes; do
+    ECO_MODE=$mode ECO_INPUT=$db ECO_OUTPUT= ECO_REPORT=$work/$label.$mode.txt \
+      $openroad flow/eco.tcl > "$work/$label.$mode.log" 2>&1 &
+    pids+=($!)
+  done
+  for pid in "${pids[@]}"; do
+    wait "$pid" || { echo "eco3: timing session failed, logs $work/$label.*.log"; exit 1; }
+  done
+  for mode in $modes; do
+    sed "s/before/$label/" "$work/$label.$mode.txt" >> "$report"
+  done
+}
+
+# Worst setup and hold over the three modes and both corners of a label
+worst() {
+  python3 - "$report" "$1" <<'PY'
+import re, sys
+lines = [l for l in open(sys.argv[1]) if l.split()[1:2] == [sys.argv[2]]]
+if len(lines) != 3:
+    sys.exit(f"eco3: expected 3 lines for {sys.argv[2]}, found {len(lines)}")
+values = [float(v) for l in lines for v in re.findall(r"(?:setup|hold)\s+(-?[0-9.]+)", l)]
+if len(values) != 12:
+    sys.exit(f"eco3: unparsed slack line in {sys.argv[1]}")
+print(min(values))
+PY
+}
+
+time_modes "$out/detail_route.odb" pass0
+before=$(worst pass0)
+echo "eco3: routed database worst slack $before ps" | tee -a "$report"
+current=$out/detail_route.odb
+
+if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
+  input=$out/detail_route.odb
+  for mode in $modes; do
+    ECO_MODE=$mode ECO_SPEF=$work/pass0.$mode.$mode.spef ECO_INPUT=$input ECO_OUTPUT=$work/pass1.$mode.odb ECO_REPORT=$report \
+      $openroad eco/capture_repair.tcl > "$work/pass1.$mode.log" 2>&1 \
+      || { echo "eco3: $mode repair failed, log $work/pass1.$mode.log" | tee -a "$report"; exit 1; }
+    input=$work/pass1.$mode.odb
+  done
+  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.odb ECO_DRC=$out/reports/eco_drc.rpt eco/route.sh > "$work/pass1.route.log" 2>&1 \
+    || { echo "eco3: route after repair failed, log $work/pass1.route.log" | tee -a "$report"; exit 1; }
+  time_modes "$work/pass1.odb" pass1
+  after=$(worst pass1)
+  echo "eco3: repaired database worst slack $after ps" | tee -a "$report"
+  if python3 -c "import sys; sys.exit(0 if float('$after') > float('$before') else 1)"; then
+    current=$work/pass1.odb
+  else
+    echo "eco3: repair gained nothing, kept the routed database" | tee -a "$report"
+  fi
+fi
+
+echo "eco3: kept $current" | tee -a "$report"
+cp "$current" "$out/eco.odb.tmp"
+mv "$out/eco.odb.tmp" "$out/eco.odb"
