@@ -43,6 +43,9 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
    * - utilization
      - ``checks/utilization/run.sh --db build/flow/final.odb --out build/checks/utilization``
      - ``--floorplan``, ``--halo`` (um), ``--target`` (%)
+   * - FIFO pointer bounds
+     - ``checks/gray_bounds/run.sh --db build/eco3/final.odb --out build/checks/eco3/gray_bounds``
+     - ``--corner``
    * - hand-off views
      - ``checks/views/run.sh --views build/flow/views --out build/checks/views``
      - ``--netlist``, ``--modes``
@@ -172,6 +175,18 @@ run route-3 at SS the check reads 314.1 ps for ``clk_core`` with the port's
 first load at 22.4 ps, and the flow report reads 353.5 ps, within 0.2 ps of
 (314.1 + 22.4) x 1.05. The specification's limit applies to the check's figure, since
 it is a figure of the block's own tree.
+
+FIFO pointer bounds
+-------------------
+
+Each bit of an ingress FIFO's Gray pointer must reach the first stage of its
+synchronizer within the shorter of its two clocks' periods (integration notes,
+Clocks). We time functional mode at SS and read, from the timer's report of the
+path into each of the 16 first stages, the ``set_max_delay`` bound that the
+constraints give it and the path's delay from the launching clock pin. The
+check fails when a bound is above the shorter period, or when a path misses its
+bound. Seen failing on the constraints of release 1.4, whose read pointer bits
+were bounded to 2,560 ps (8 of 16 bits over 888 ps).
 
 SLVT share
 ----------

@@ -211,13 +211,19 @@ Clocks
      - 100 MHz
      - tester
      - north, beside ``scan_*``
-     - shift only
+     - shift and capture
 
 Every crossing between these clocks is inside the block, through two-flop
 synchronizers or the Gray-coded ingress FIFOs, and carries its own constraints in
-the block's SDC (a maximum delay of one destination period with clock latency
-ignored, hold not checked). The chip must not add paths between the block's
-clocks. ``ptp_time_ns`` must be launched from a ``clk_core`` register in the
+the block's SDC: a maximum delay with clock latency ignored, and no hold check.
+A Gray pointer is bounded to the smaller of its two clocks' periods, because it
+can step in consecutive launch cycles, and a bit that arrives after the next
+step lets the other side take a mix of two steps. Both FIFO pointers are
+therefore bounded to one ``clk_core`` period (888 ps) in release 1.5's
+constraints. Release 1.4's constraints bound the read pointers to one MAC period
+(2,560 ps), which does not cover this case. Every other crossing is bounded to
+one period of its destination clock. The chip must not add paths between the
+block's clocks. ``ptp_time_ns`` must be launched from a ``clk_core`` register in the
 chip. The block uses bits [14:3] only.
 
 The ``clk_core`` tree inside the block has an always-on branch and two gated
@@ -313,6 +319,18 @@ well. Use only models from b7aea1d on.
 The ``clk_core`` skew at SS is 2 ps inside its limit. Its earliest sink is in
 the concealment branch at every corner.
 
+In shift and capture ``scan_clk`` reaches every register through the root
+muxes. On release 1.2's clock tree, which releases 1.3 and 1.4 keep, the own
+clock-tree check reads an insertion delay of 468.3, 334.7 and 259.4 ps and a
+skew of 112.7, 83.5 and 70.4 ps at SS, TT and FF (run eco3-0). The insertion
+delay misses the specification's 350 ps at SS, and the skew misses its 80 ps at
+SS and TT. The trunk and root mux come ahead of a ``clk_core`` tree of over
+300 ps, and the ``pclk`` and MAC legs are padded (ten ``BUFx4f`` on the
+``pclk`` leg) to a little past that tree, so the latest register
+(``apb_prdata[11]``) is on the ``pclk`` tree and the earliest in the
+concealment branch. A chip that shifts at 100 MHz has room for this latency,
+and the sign-off of both test modes holds with it.
+
 Port budgets
 ------------
 
@@ -377,9 +395,7 @@ of its chain (444 ps for chains 0 to 12, 1,280 ps for chains 13 and 14, 5,000 ps
 for chain 15). In shift and capture the tester drives every input, the reset
 pins included, from 1 ns to 4 ns after the ``scan_clk`` edge and strobes every
 output 4 ns before the next edge, both counted from the mean ``scan_clk``
-arrival at the registers. The shift constraints' comment says the outputs are
-sampled "4 ns after" the edge, but their output delay of 4 ns is the strobe
-before the next edge, as stated here.
+arrival at the registers.
 
 Resets
 ------
@@ -511,13 +527,13 @@ traffic. Software reaches it as follows:
   discards the packets that it still holds without output.
 * Let the decoder return the coefficients of the packets already released.
 
-The parsers then match no stream, so they drop and count every packet and
-forward nothing, and the ingress FIFOs stay empty. The gate of the packet branch
-(``clk_pkt``) closes once no FIFO word waits, no stream is enabled or flushing
-and ``packet_control`` and ``packet_buffer`` are idle. The gate of the
-concealment branch (``clk_cnc``) closes once ``conceal`` is idle. Both enables
-are registered on the always-on branch, so each gate follows the work of its
-branch one cycle late.
+The parsers then match no stream, so they forward and count nothing, and the
+ingress FIFOs stay empty. The gate of the packet branch (``clk_pkt``) closes
+once no FIFO word waits, no stream is enabled or flushing and
+``packet_control`` and ``packet_buffer`` are idle. The gate of the concealment
+branch (``clk_cnc``) closes once ``conceal`` is idle. Both enables are
+registered on the always-on branch, so each gate follows the work of its branch
+one cycle late.
 
 The always-on branch of ``clk_core`` (synchronizers, gate enables, busy flags,
 FIFO read sides, core counters, PTP and every core port register) and the MAC
@@ -546,7 +562,10 @@ Known limits of the function
 * The block is built for two streams (``NUM_STREAMS`` = 2, read in CAPS).
 * Each stream has a window of 64 sequence numbers. Headers behind it or beyond
   it are dropped and counted as late or ahead, and a stream relocks only after
-  64 headers in a row outside the window while it holds no packet.
+  64 headers in a row outside the window while it holds no packet. Headers up to
+  511 behind the head are late copies and never count towards a relock, so a
+  sender that restarts less than 512 behind the head loses up to 511 packets
+  before the stream takes it up again.
 * The buffer holds 512 pages of 64 bytes and 128 packet descriptors. That is
   10 us at 25 Gb/s for payloads of 179 to 1,460 bytes. Below 179 bytes the
   descriptors bind, and one stream holds at most 64 packets.

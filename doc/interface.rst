@@ -361,6 +361,10 @@ beat to the beat with ``tlast``. ``tvalid`` may drop between beats. ``tkeep`` is
 all ones on every beat but the last, and on the last beat it is contiguous from
 lane 0. Other ``tkeep`` patterns are outside this interface.
 
+A MAC delivers packets at most at the rate of a 25GbE link with 66 bytes of
+framing each (a 16-byte payload every 26.24 ns). Faster bursts of short packets
+can overflow the ingress FIFO.
+
 Lane k of a beat is the k-th byte on the wire. The parser packs two beats into a
 128-bit word as {second beat, first beat}, so byte k of a word is the k-th byte
 of its 16. The first word of every packet is the header word: the RTP header
@@ -411,11 +415,12 @@ through the synchronizer into the MAC domain, take part.
 
 * **No match**: the SSRC equals the SSRC of no enabled stream. Otherwise the
   packet belongs to the lowest-numbered enabled stream with that SSRC.
-* **Bad header**: the packet is shorter than 16 bytes, or V, P, X or CC is
-  wrong, or PT differs from the stream's PT, or M differs from L, or the F
-  counter equals that of the last packet forwarded for this stream while the
-  timestamp differs. After a reset of the MAC domain, and while the stream is
-  disabled, there is no last packet and the frame check passes.
+* **Bad header**: V, P, X or CC is wrong, or PT differs from the stream's PT,
+  or M differs from L, or the F counter equals that of the last packet
+  forwarded for this stream while the timestamp differs. A packet shorter than
+  16 bytes is counted as bad header, whatever its SSRC. After a reset of the
+  MAC domain, and while the stream is disabled, there is no last packet and the
+  frame check passes.
 * **Oversize**: a forwarded packet longer than 1,460 bytes (header word
   included) is ended in error at the word that crosses 1,460 bytes, and the rest
   of it is dropped.
@@ -429,7 +434,9 @@ Each domain counts its packets in six counters (see the register map). Every
 packet that starts while at least one stream is enabled in that domain is
 counted once in one of forwarded, no match, bad header, or overflow (dropped
 whole at a full FIFO). A forwarded packet is counted once more if it then ends
-in error, as oversize, overflow or MAC error, whichever comes first.
+in error, as oversize, overflow or MAC error, whichever comes first. A
+forwarded packet cut short because the last enabled stream of its domain was
+disabled is not counted again.
 
 With no stream enabled in a domain, the parser's port and datapath registers do
 not load. It forwards and counts nothing and only follows ``tlast`` to stay in
@@ -438,21 +445,22 @@ step with the packets.
 After reset
 ~~~~~~~~~~~
 
-After its reset ends, a parser drops every beat up to and including the first
-beat with ``tlast`` and starts with the next beat. The first packet after a
-reset is therefore always dropped, and it is not counted, because the parser
-cannot tell whether it saw its start.
+After its reset, a parser drops every beat up to and including the first beat
+with ``tlast`` at edge 2 or later (edges counted as in Resets), and starts with
+the next beat. The first packet after a reset is therefore always dropped, and
+it is not counted, because the parser cannot tell whether it saw its start.
 
 FIFO overflow
 ~~~~~~~~~~~~~
 
-Each ingress FIFO holds 8 words. The core side empties it faster than a link
-fills it, so it fills only while the packet branch is blocked. When the FIFO is
-full, the packet being written is ended in error as soon as a word is free (an
-end word with the error flag), the rest of it is dropped, and it is counted as
-overflow. A packet whose header word meets a full FIFO is dropped whole and
-counted as overflow. While the core is in reset, the write side of each FIFO
-shows full, so packets arriving then are dropped the same way.
+Each ingress FIFO holds 8 words. At the packet rate given under Framing and
+byte order, the core side empties it faster than a link fills it, so it fills
+only while the packet branch is blocked. When the FIFO is full, the packet
+being written is ended in error as soon as a word is free (an end word with the
+error flag), the rest of it is dropped, and it is counted as overflow. A packet
+whose header word meets a full FIFO is dropped whole and counted as overflow.
+While the core is in reset, the write side of each FIFO shows full, so packets
+arriving then are dropped the same way.
 
 Packet output
 -------------
@@ -500,8 +508,10 @@ Playout rules
 Every stream has a window of 64 sequence numbers that starts at its head. The
 due time of a packet is set when its first copy's header is judged: now plus the
 stream's ``DELAY``, modulo 4,096 units of 8 ns, where now is
-``ptp_time_ns[14:3]`` as registered at the port one cycle earlier. A slot is due
-while (now - due) mod 4,096 is less than 2,048. With the packet path not blocked, the
+``ptp_time_ns[14:3]`` as registered at the port one cycle earlier. A complete
+slot is due while (now - due) mod 4,096 is less than 2,048, and once it has been
+found due it stays due until it is released, however long ``m_pkt`` stalls.
+With the packet path not blocked, the
 judging cycle comes at most 64 ns after the last beat of the header word was at
 the MAC port.
 
@@ -524,17 +534,21 @@ number. A header outside the window is dropped and counted as late, if it is
 behind the head by less than 2^15, or as ahead otherwise. After 63 consecutive
 such headers, the 64th relocks the stream on its own sequence number, provided
 the stream holds no packet and no copy is in flight. Any header inside the window
-clears the count.
+clears the count. A header behind the head by 511 or less is a late copy from
+the lagging path: it neither counts nor clears the count, and never relocks the
+stream. A sender that restarts at most 511 behind the head is therefore not
+relocked, and its packets are dropped as late until they reach the head.
 
 ``DELAY`` must not exceed the largest playout delay in the specification for the
-stream's payload size (1,250 units, 10 us, at most). A value of 2,048 or more
-makes every packet due at once.
+stream's payload size (1,250 units, 10 us, at most).
 
 Order
 ~~~~~
 
 * Within a stream, released packets and loss beats leave in sequence order, each
-  sequence number at most once.
+  sequence number at most once while the stream stays enabled. A stream enabled
+  again restarts from the first header it sees, which may be a late copy of a
+  packet released before the disable.
 * Packets of different streams are never interleaved: every packet's beats are
   consecutive on ``m_pkt``.
 * The order between streams is free. It follows the due times and the round
@@ -558,8 +572,8 @@ When a stream's enable falls, the core flushes it. Its headers are dropped (the
 inactive counter counts them), its copies in flight are aborted, its complete
 packets are freed without output, and it is unlocked. Packets and loss beats
 already queued for output still leave. ``SSTAT.flushing`` is 1 until the flush
-ends. A stream enabled again becomes active only after its flush ends, and starts
-unlocked.
+ends, and with ``m_pkt`` stalled the flush waits behind them. A stream enabled
+again becomes active only after its flush ends, and starts unlocked.
 
 Coefficient interfaces
 ----------------------
@@ -599,10 +613,11 @@ included, so the inverse DWT can tell which beats were concealed.
 Input rules
 ~~~~~~~~~~~
 
-* ``s_coef_tready`` is 1 whenever the core is out of reset. It is 0 while the
-  core is in reset and for the 4 cycles of the gate hold after it. A beat
-  offered while ``s_coef_tready`` is 0 is not taken and never appears on
-  ``m_coef``.
+* ``s_coef_tready`` is 1 whenever the core is out of reset. It falls at the
+  first ``clk_core`` edge after ``rst_core_n`` falls and stays 0 during the
+  reset and for the 4 cycles of the gate hold after it. A beat taken at that
+  first edge is lost with the pipeline. A beat offered while ``s_coef_tready``
+  is 0 is not taken and never appears on ``m_coef``.
 * A beat may be offered in every cycle. The unit never stalls.
 * The beats of one band line are consecutive, starting with the beat that has
   sol set, with no beat of another line or stream between them.
@@ -691,7 +706,8 @@ and ``pslverr``). Registers are 32 bits wide and every access is a full word.
   from its domain (see counter reads).
 * A read of an unmapped address returns 0 with ``apb_pslverr`` = 0.
 * A write to a read-only or unmapped address is ignored with ``apb_pslverr`` = 1.
-* A write is applied at the end of its access phase.
+* A write takes effect at the rising edge that raises ``apb_pready``, one
+  ``pclk`` cycle before the transfer completes.
 
 Register map
 ~~~~~~~~~~~~
@@ -844,7 +860,8 @@ events of the whole core.
    * - 6 NS + 1
      - 0x534
      - copy error
-     - copies ended by MAC error, overflow or FIFO peer reset in the core
+     - copies ended by MAC error, oversize, overflow or FIFO peer reset in the
+       core
    * - 6 NS + 2
      - 0x538
      - page exhausted
@@ -866,20 +883,27 @@ request toggle (pclk side) and an acknowledge toggle (domain side), and one
 counter index is shared by all three.
 
 1. In the setup phase of a counter read, if the domain's STATUS bit is 1, the read
-   ends in the first access cycle with ``apb_pslverr`` = 1 and ``apb_prdata`` =
-   0.
+   ends in the second access cycle with ``apb_pslverr`` = 1 and ``apb_prdata``
+   = 0.
 2. Otherwise the port first waits until the domain's synchronized acknowledge
    equals its request, in case an earlier handshake has not settled. It then sets
    the counter index and inverts the request. The index is held until the read
    ends.
 3. The domain sees the request change through its synchronizer, copies the
-   counter into its hold register, and sets its acknowledge equal to the request.
-   The copy is the counter's value before any increment in the same cycle. No
-   increment is lost.
+   counter into its hold register, clears its error flag and sets its
+   acknowledge equal to the request. The copy is the counter's value before any
+   increment in the same cycle. No increment is lost. While the domain is in
+   reset it sets its acknowledge equal to the request without a copy, and sets
+   its error flag in the same cycle. A reset never clears the hold register.
 4. When the synchronized acknowledge equals the request, the port returns the
-   hold register with ``apb_pready`` = 1 and ``apb_pslverr`` = 0.
+   hold register with ``apb_pready`` = 1 and ``apb_pslverr`` = 0, or ends the
+   read with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0 if the error flag is set.
 5. If the domain's STATUS bit becomes 1 while the port waits, the read ends at
    once with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
+
+A read whose domain is reset while it waits therefore returns the value copied
+for it, if the copy was made before the reset, and otherwise ends with
+``apb_pslverr`` = 1 and ``apb_prdata`` = 0.
 
 ``apb_pready`` stays low while the port waits, and the APB is busy for that time.
 With the domain out of reset, a core counter read ends within 8 ``pclk`` cycles
@@ -957,23 +981,24 @@ One domain alone
        every stream is unlocked, and the core counters are cleared.
        ``m_pkt_tvalid`` and ``m_coef_tvalid`` are 0 from the first edge of the
        reset, so a packet being sent on ``m_pkt`` is cut short without
-       ``tlast``. ``s_coef_tready`` is 0 during the reset and for 4 cycles after
-       it, so the first beat can be taken at edge 7 (it rises just after edge 6).
-       The clock gates are held open during the reset and those 4 cycles. Both
-       FIFOs are emptied and their write sides show full, so the parsers drop
-       arriving packets as overflow. After the reset, the core drops FIFO words
-       up to the next start of a packet. STATUS[0] is 1 and core counter reads
-       end with ``apb_pslverr``. The APB registers keep their values, and
-       enabled streams relock on their first header after the reset.
+       ``tlast``. ``s_coef_tready`` is 0 from the first edge of the reset to 4
+       cycles after it, so the first beat can be taken at edge 7 (it rises just
+       after edge 6). The clock gates are held open during the reset and those
+       4 cycles. Both FIFOs are emptied and their write sides show full, so the
+       parsers drop arriving packets as overflow. After the reset, the core
+       drops FIFO words up to the next start of a packet. STATUS[0] is 1 and
+       core counter reads end with ``apb_pslverr``. The APB registers keep their
+       values, and enabled streams relock on their first header after the
+       reset.
    * - ``rx_rst_a_n``
      - Parser A, the write side of FIFO A and the MAC A counters are reset. The
        core sees the write side in reset, ends the copy it was writing from path
        A in error (copy error counter) and frees its pages. The slot stays
        filling if path B has the same packet in flight, so no packet is lost
        while B delivers it. FIFO A restarts empty once both sides are out of
-       reset, and parser A drops beats up to its first ``tlast``. STATUS[1] is 1
-       and MAC A counter reads end with ``apb_pslverr``. Path B and the output are
-       not affected.
+       reset, and parser A restarts as described under After reset. STATUS[1]
+       is 1 and MAC A counter reads end with ``apb_pslverr``. Path B and the
+       output are not affected.
    * - ``rx_rst_b_n``
      - As ``rx_rst_a_n`` for path B, with STATUS[2].
    * - ``presetn``

@@ -116,13 +116,12 @@ What the models leave out
 
 - More than one stream, and therefore the round robin, the arbitration of the
   release queue between streams and the interleaving rule on ``m_pkt``.
-- Relock after out-of-window headers. The message model has no sender restart.
-  Note that relock assumes the path skew stays within the window. If a stream
-  holds no packet and 64 consecutive headers are late duplicates, the stream
-  relocks backwards and releases those packets a second time.
-- Time as numbers. Due bits are abstract, so the modulo 4096 compare is not
-  checked. A complete slot that waits more than 2,048 units past its due time
-  (for example under long decoder back-pressure) reads as not due again.
+- Relock after out-of-window headers. The message model has no sender restart,
+  and no bound on how far a late copy trails the head.
+- Time as numbers. Due bits are abstract, so neither the modulo 4096 compare
+  nor the marking of due slots is checked.
+- The visit that ends without acting when the release queue is full. In the
+  pipeline model the act cycle waits for room instead.
 - In the pipeline model, re-enable after the flush, sequence wrap, and the
   drain check. After the 1.4 million states were explored, the rumur liveness
   pass proved about 700 states per second, which would take hours, so the

@@ -91,8 +91,11 @@ that fails is dropped whole and counted. The checks are listed in the Interface
 document (MAC input).
 
 Each link runs at 390.625 MHz x 64 bits = 25 Gb/s, so a FIFO receives one word
-per 5.12 ns (5.8 core cycles). The core side reads one word per cycle, so the
-FIFO fills only while the core side is blocked.
+per 5.12 ns (5.8 core cycles). The core side reads one word per cycle. As long
+as packets come no faster than a 25GbE link carries them with 66 bytes of
+framing each (a 16-byte payload every 26.24 ns), the FIFO fills only while the
+core side is blocked. Short packets back to back at the word rate can overflow
+it.
 
 On the core side, ``packet_buffer`` presents the header of each path's next
 packet to ``packet_control``, which decides whether the copy is written. The
@@ -105,7 +108,7 @@ Merge and the stream window
 ---------------------------
 
 Each stream has a window of 64 sequence numbers from its head. Slot ``seq[5:0]``
-holds a state (empty, filling, complete, 2 bits), a descriptor index (7 bits) and
+holds a state (empty, filling, complete, due, 2 bits), a descriptor index (7 bits) and
 a due time (12 bits), 1,344 flip-flops per stream. Per stream there is also the
 head (16 bits), a locked flag and a relock counter (6 bits).
 
@@ -136,8 +139,11 @@ Judging rules for stream s, sequence n, offset = (n - head) mod 2^16:
      - drop, inactive event
    * - stream unlocked
      - lock, head = n, slot empty to filling with its due time, write
-   * - offset >= 64, relock count at 63, stream holds no packet
+   * - offset >= 64, (head - n) mod 2^16 >= 512, relock count at 63, stream
+       holds no packet
      - relock, head = n, write as the first copy
+   * - offset >= 64, (head - n) mod 2^16 < 512
+     - drop, late, relock count unchanged
    * - offset >= 64 otherwise
      - drop, late if (head - n) mod 2^16 < 2^15, else ahead, relock count + 1
        (saturating)
@@ -145,12 +151,22 @@ Judging rules for stream s, sequence n, offset = (n - head) mod 2^16:
      - write, slot filling, due = now + ``DELAY`` (mod 4,096), first copy
    * - slot filling, the other path's copy of (s, n) in flight and not aborted
      - write as the second copy
-   * - slot complete
+   * - slot complete or due
      - drop, duplicate
 
 A header inside the window clears the relock count. A filling slot without a copy
 in flight cannot occur. "Holds no packet" means every slot of the stream is empty
 and no copy of it is in flight.
+
+A header up to 511 behind the head is taken as a late copy from the lagging
+path. It never relocks the stream, because a relock on it would release its
+sequence numbers a second time. The bound covers the 10 us of path skew that the
+buffer is sized for: at 25 Gb/s one stream carries at most 381 packets in 10 us
+(16-byte payloads with 66 bytes of framing, 26.24 ns each). Headers further
+behind or ahead of the window still relock a drained stream, which covers a
+sender restart. A sender that restarts less than 512 behind the head is not
+relocked. Its packets are dropped as late until they reach the head, at most 511
+of them.
 
 Copy ends:
 
@@ -205,9 +221,9 @@ Writer, one context per path:
   and its words are discarded.
 * Words are written in order. Every 4 words a new page is taken and linked.
 * At a good eop the descriptor is written, then the end event is sent.
-* A MAC error (error flag), an overflow end, a FIFO peer reset or an abort ends
-  the copy without keep. Its pages and descriptor are freed after the end
-  response.
+* A MAC error, oversize or overflow end (error flag), a FIFO peer reset or an
+  abort ends the copy without keep. Its pages and descriptor are freed after
+  the end response.
 * On a FIFO peer reset the context ends its copy at once, because the FIFO has
   been cleared and no eop will come, and waits for the next sop.
 
@@ -357,25 +373,28 @@ Playout
 The due time of a slot is now plus the stream's ``DELAY`` (8 ns units), taken in
 the judging cycle of its first copy, where now is ``ptp_time_ns[14:3]`` as
 registered at the port. Due times and now are compared modulo 4,096 units (32.8
-us): a slot is due while (now - due) mod 4,096 < 2,048. This covers the window
-plus the delay with room to spare, as long as ``DELAY`` is below 2,048.
+us): a complete slot is due while (now - due) mod 4,096 < 2,048. This covers the
+window plus the delay with room to spare, as long as ``DELAY`` is below 2,048.
+Each search marks the due complete slots of the visited stream (state due), and
+a marked slot stays due until it is released, however long ``m_pkt`` stalls.
+The searches go on while the release queue is full, so every complete slot is
+searched and marked well within the 2,048 units (16.4 us) after its due time.
 
 The scheduler visits the enabled, locked streams in round robin. A visit takes 3
 cycles:
 
 1. The stream is selected and registered.
 2. The due bits of its 64 slots are computed and registered (64 12-bit
-   subtracts).
+   subtracts), and the due complete slots are marked.
 3. The decision is made and acted on. The head state is read in this cycle. The
    "later complete slot due" result may be up to two cycles old, which is safe,
    because a complete slot that is due stays so until it is released.
 
 Decisions, in sequence order within the stream:
 
-* head complete, and the head or any later complete slot due, or ``pool_low``:
+* head complete or due, and the head or any later slot due, or ``pool_low``:
   release (record ``REL_RELEASE`` with the descriptor), slot empty, head + 1
-* head empty, and any later complete slot due: loss (record ``REL_LOSS``), head +
-  1
+* head empty, and any later slot due: loss (record ``REL_LOSS``), head + 1
 * head filling: wait
 
 A late copy that fills a gap therefore leaves right behind the packets that were
@@ -388,11 +407,13 @@ A loss is never declared early.
 The scheduler never moves the head of the stream that the merge judges in the
 same cycle. Its act cycle then keeps the due result and acts in the next cycle
 in which no header of that stream is judged, so an arrival and a release or loss
-never meet on one slot. It also waits a cycle when the release queue is full,
-and when the head slot was written in the previous cycle, so that the head state
-it decides on is current. Records go through a queue of 4 entries to the
+never meet on one slot. It also waits a cycle when the head slot was written in
+the previous cycle, so that the head state it decides on is current. When the
+release queue is full the visit ends without acting, and the stream is visited
+again in its turn. Records go through a queue of 4 entries to the
 reader. A disabled stream is walked from its head, one slot per visit, so a
-flush takes at most 64 visits.
+flush takes at most 64 visits while the release queue has room. With ``m_pkt``
+stalled it waits behind the records queued before it.
 
 Release rate
 ~~~~~~~~~~~~
@@ -541,7 +562,7 @@ When a stream's enable falls in the core, the stream starts to flush:
 
 * its headers are dropped as inactive
 * its copies in flight are aborted
-* each complete slot is sent to the reader as ``REL_DISCARD``, which frees its
+* each complete or due slot is sent to the reader as ``REL_DISCARD``, which frees its
   pages and descriptor without output
 * every slot is cleared and the stream is unlocked
 
@@ -755,9 +776,13 @@ Crossings and their reset rules:
   copies the counter into a hold register and sets its acknowledge equal to the
   request, and the APB side returns the value once the synchronized acknowledge
   equals the request. The APB side starts a read only when the two are equal, so
-  a handshake that a reset of either side left open settles by itself. A read of
-  a domain that is in reset, as seen through a synchronizer, ends with
-  ``pslverr``.
+  a handshake that a reset of either side left open settles by itself. In reset
+  the domain keeps setting its acknowledge equal to the request, without a copy,
+  and sets an error flag at the same edge. The APB side ends a read answered so
+  with ``pslverr``. The hold register and the error flag change only at an edge
+  that changes the acknowledge, and the hold register never in reset, so both
+  are stable whenever the APB side takes them. A read of a domain that is in
+  reset, as seen through a synchronizer, ends with ``pslverr``.
 * The root clock gates of ``clk_core`` are held open during ``rst_core`` and for
   4 cycles after it, so the synchronous resets reach the gated branches. The busy
   flags that drive the gates sit on the always-on branch.
@@ -816,8 +841,9 @@ two ``pclk`` edges in reset before the APB registers are known. We use one
 length for every reset. The synchronizer's own
 release adds 2 edges with the reset still asserted in its domain, so a domain's
 own logic is covered with room to spare. The snapshot handshake needs no further
-length, because it settles by itself after a reset of either side and the 30 ns
-make sure a read left waiting sees the reset and ends with ``pslverr``. The
+length, because it settles by itself after a reset of either side. A read left
+waiting when its domain is reset ends with the value copied for it, if the copy
+was made before the reset, and otherwise with ``pslverr``. The
 gate hold and ``s_coef_tready`` take their 4 cycles after the release and need
 no length either.
 

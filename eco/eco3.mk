@@ -31,7 +31,7 @@ ECO3_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) design.json constraints/func.sd
   $(ECO3_PATCHES) $(ECO3_SDC_PATCH) eco/sources.sh
 $(eval $(call eco3_stamp,sources,$(ECO3_SOURCES),))
 $(eval $(call eco3_stamp,synth,$(ECO3_OUT)/sources.stamp flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
-$(eval $(call eco3_stamp,cones,$(ECO3_OUT)/synth/synth.v $(ECO1_OUT)/synth/synth.v $(ECO2_OUT)/final.v eco/cones.py checks/gates/netlist.py,))
+$(eval $(call eco3_stamp,cones,$(ECO3_OUT)/synth/synth.v $(FLOW_OUT)/synth.v $(ECO2_OUT)/final.v eco/cones.py checks/gates/netlist.py,))
 $(eval $(call eco3_stamp,edit,$(ECO3_OUT)/plan.json $(ECO3_START) flow/setup.tcl eco/eco3_edit.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/edit.odb flow/setup.tcl eco/bounds.tcl,))
 $(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/edit.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
@@ -60,10 +60,12 @@ $(ECO3_OUT)/synth/synth.v: $(ECO3_OUT)/synth.stamp $(ECO3_SRC)/design.json
 	$(call run_stage,eco3_synth,env FLOW_OUT=$(ECO3_OUT)/synth RTL_FILES="$$(cat $(ECO3_SRC)/rtl_files.txt)" TMPDIR=/tmp yosys -c flow/synth.tcl)
 
 # FUNCTIONAL PATCH
-# The changed cones and the new registers, against ECO 1's synthesis, which is
-# the logic of ECO 2's database.
+# The changed cones and the new registers, against the release's synthesis,
+# whose instance names the database carries. ECO 1's own synthesis names its
+# gates afresh, so a gate of the same name in the database could be another
+# gate. ECO 1 changed only the apb_prdata cones, which ECO 3 rewrites.
 $(ECO3_OUT)/plan.json: $(ECO3_OUT)/cones.stamp
-	$(call run_stage,eco3_cones,python3 eco/cones.py --old $(ECO1_OUT)/synth/synth.v --new $(ECO3_OUT)/synth/synth.v \
+	$(call run_stage,eco3_cones,python3 eco/cones.py --old $(FLOW_OUT)/synth.v --new $(ECO3_OUT)/synth/synth.v \
 	  --db-netlist $(ECO2_OUT)/final.v --liberty $(ECO1_LIBS) --prefix eco3_cone --plan $@.tmp --report $(ECO3_OUT)/cones.txt)
 	mv $@.tmp $@
 

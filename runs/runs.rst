@@ -158,6 +158,15 @@ Runs
      - 0
      - 0 router markers, DRC clean
      - 11,978 routed
+   * - eco3-0
+     - 72ec791 for the databases, patches and scripts of this record's commit
+     - release 1.4's databases rebuilt; ECO 3's bench, cone copy and edit tried on release 1.1's database, no route (release 1.5 not laid out)
+     - -99.1 (func SS, placement estimate, after repair on the trial)
+     - -14.8
+     - not timed
+     - incremental route not finished
+     - not routed
+     - not measured
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -170,4 +179,5 @@ Records: ``synthesis-target.rst`` (place-1 and place-2), ``place-3.rst``,
 place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``route-3.rst`` (with ``route-3-hold-buffers.rst`` and
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
-``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``.
+``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``,
+``eco3-0.rst``.

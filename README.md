@@ -4,8 +4,9 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/eco2.png" width="600" alt="borneo_djr after ECO 2: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 117 delay cells of ECO 2 framed in red, most among the ingress FIFOs in the west">
 
-The block is **signed off** as release 1.4, in three modes: `func`, `shift` and `capture`. In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check and the views check, and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build. The databases were built by a make command of their own, before the checkout moved on to the commit with this release's views and checks.
+The block is **signed off** as release 1.4, in three modes: `func`, `shift` and `capture`. In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check and the views check, and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build. The databases were built by a make command of their own, before the checkout moved on to the commit with this release's views and checks. The own clock-tree check has since been extended to `scan_clk`, and on this layout it finds the insertion delay and skew of `scan_clk` in shift and capture over the specification's limits (targets table, `signoff/pending`), so release 1.4 does not meet every target.
 
+- **Release 1.5** (ECO 3 on release 1.4's database) is prepared but not yet laid out. It repairs five faults of release 1.4 (late copies of a lagging path relocked a drained stream and left `m_pkt` twice; complete slots stopped being due after 2,048 units of output stall; a counter read that met its domain's reset returned 0 without `pslverr`; the FIFO read pointers were bounded to a MAC period instead of a core period; `scan_clk` was never measured). Its RTL, bench and constraint changes are patches in `eco/` (`eco/eco3_*.patch`), and the specification, interface and integration notes describe the repaired design. On the patched RTL the bench, coverage and mutants pass (run eco3-0, `runs/eco3-0.rst`), the three new bench cases fail on release 1.4's RTL, and the four-state reset simulation passes. The ECO's cone copy and edit were tried on release 1.1's database; the layout, its views and its sign-off are still to run (`make signoff`), so release 1.4 remains the signed-off release and still has these faults.
 - **Release 1.4** is commit 5d02586: release 1.3's database with views and reports that time every register in shift. The kit's clock gate Liberty makes OpenSTA disable the rising `CLK` to `GCLK` arc of a gate whose `SE` is held at 1, so release 1.3's shift models had no arc on 363 of the 573 ports that registers launch or capture, and the hold-buffer report read no slack through 6,060 of 6,126 delay cells in shift. The views and every own timing session now read a run-time copy of the kit's SEQ Liberty without that condition, as sign-off's timer does. The shift models have arcs on all 573 (874 arcs, equal to the capture models'), the views check fails when a port that a register launches or captures lacks its arc, and the hold-buffer report gives each delay cell's slack through it and without it in every mode and corner. The RTL, flow, ECO scripts, database and ID (`32'h444A_5202`) are release 1.3's, and so is every sign-off figure.
 - **Release 1.3** is commit b55baa9, release 1.2 with ECO 2 (its build inputs are those of 850eb0f, from which run release-1.3 was cloned; the checkout took b55baa9's recorded figures before the sign-off step). Capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
 - **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
@@ -24,7 +25,9 @@ Every figure is release 1.4's, from run release-1.4 (each equal to run release-1
 | slew, capacitance, fanout | no violation | none at any corner or mode; a port buffer on every port | sign-off | closed |
 | hold-buffer area | at most 10% of cell area | 5.18% as placed (6,126 cells, 620.3 of 11,977.9 um2); needed to meet hold in some mode and corner 0.97% (1,139 cells), to keep 10 ps 2.69% (3,185), worst at FF in shift and capture | own check | closed |
 | clock skew per domain | at most 80 ps | clk_core 77.9 ps at SS, 60.6 at TT, 52.4 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
+| scan_clk skew (shift and capture) | at most 80 ps | 112.7 ps at SS, 83.5 at TT, 70.4 at FF (release 1.2's tree, which 1.3 and 1.4 keep, run eco3-0) | own check | open, `signoff/pending` |
 | insertion delay | at most 350 ps | clk_core 314.7 ps at SS (from the port's first load); MAC and APB clocks up to 227.5 ps | own check | closed |
+| scan_clk insertion (shift and capture) | at most 350 ps | 468.3 ps at SS, 334.7 at TT, 259.4 at FF (as above) | own check | open, `signoff/pending` |
 | clock slew at TT | at most 60 ps | 34.6 ps | sign-off | closed |
 | SLVT share | at most 28% of cells | 5.42% (3,731 of 68,899 cells) | own check | closed |
 | idle standard-cell power | at most 15% of full load | 13.97% at TT | own check | closed |
@@ -49,6 +52,10 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 ## What is open
 
+- Release 1.5 (ECO 3) is not laid out. On a trial against release 1.1's database the cone copy gave 5,624 cells, the edit's incremental global route of 10,061 nets did not end in 70 minutes, and the seen-bit loop missed by 99 ps after `repair_design` and `repair_timing` on the placement estimate (run eco3-0). Either ECO 3 gets a repair stage before its route (with SLVT freed and the relock qualifier registered at the take), or release 1.5 becomes a new run of the release flow from the repaired RTL.
+- `scan_clk` misses the skew and insertion limits in shift and capture: 112.7 ps and 468.3 ps at SS, and 83.5 ps of skew at TT (`signoff/pending`). The clock trees are kept by every ECO, so only a new clock tree can mend it.
+- `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
+
 - The shift Liberty models of releases 1.0 to 1.3 leave out the registers behind clock gates (above); only release 1.4's models are fit for shift timing at the chip. A chip that reads the kit's ICG cells in its own OpenSTA session with `scan_en` held at 1 meets the same fault (integration notes, Models by mode). The views check does not judge inputs whose paths all end under `set_max_delay` (the resets in `func`).
 - The hold-buffer report's slack without a cell is the slack through it less the cell's own delay: the wire and driver load that change when the cell is taken out are not timed.
 - The release's ECO stage (`flow/eco.sh`) extracts parasitics in the session that repairs and writes the database. Extraction rewrites the routed wires, and a database written so does not route (2.5 million router markers in ECO 2's first try, `runs/eco2.rst`). Releases 1.1 and 1.2 never ran a repair pass. ECO 2 repairs on a SPEF from a session of its own (`eco/capture_repair.tcl`) and runs the stage for timing only.
@@ -71,9 +78,9 @@ Run records are in `runs/` (table in `runs/runs.rst`).
 | `tests/` | generated cases (`tests/cases/`), model unit tests, the four-state reset simulation |
 | `constraints/` | `func.sdc`, `shift.sdc` and `capture.sdc` |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, `flow.mk` and `views.mk` |
-| `eco/` | ECO 1 on the release database (source patches, cone copy, edit, bound, route and picture scripts, `eco1.mk`) and ECO 2 on ECO 1's (capture repair, changes, capture classes, `eco2.mk`) |
+| `eco/` | ECO 1 on the release database (source patches, cone copy, edit, bound, route and picture scripts, `eco1.mk`), ECO 2 on ECO 1's (capture repair, changes, capture classes, `eco2.mk`) and ECO 3 on ECO 2's (patches of the sources and constraints, edit with new registers, three-mode repair, frozen table, `eco3.mk`) |
 | `checks/` | the project's own checks of targets that the sign-off command does not measure |
-| `signoff/` | sign-off configurations (the release's, ECO 1's and ECO 2's), the locked limits and the list of open items |
+| `signoff/` | sign-off configurations (the release's, ECO 1's, ECO 2's and ECO 3's), the locked limits and the list of open items |
 | `doc/` | specification, interface, design review, integration notes, models, cases and own checks |
 | `runs/` | run table and run records |
 
@@ -92,6 +99,6 @@ The test command is `make test`, which `.ci/run` calls (with `-k`, so that every
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | floorplan and scan rules on the placed database |
 
-Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes its views; `make eco2` applies ECO 2 to ECO 1's database (about 40 minutes, 24 of them in the detailed route, run eco2-1) and `make eco2-views` writes release 1.4's views, three modes at three corners. `make signoff` builds all three and signs off release 1.4: the sign-off command on ECO 2's configuration, the own checks with the capture simulation and the scan enable check, and the views check. `make release-signoff` and `make eco1-signoff` sign off release 1.1 and ECO 1 the same way. Each sign-off run takes about 30 minutes and 14 to 20 GB. `make eco2-measure` then gives the figures that an ECO is measured by (power, leakage, cells by threshold flavour, delay cells, timing margins per mode and corner). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.4), so that a rerun repeats the release. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
+Outside CI: `make model` runs the Murphi models (a few minutes); `make final` runs the release flow to GDS (70 minutes at `NUM_THREADS=12` in run release-1.1, 36 of them in detailed routing, which peaked at 29.3 GB); `make views` writes the release's hand-off views; `make own-checks` runs the own checks on the release database; `make eco1` applies ECO 1 to it (about 30 minutes, most of it in a detailed route of the whole block at 29.4 GB) and `make eco1-views` writes its views; `make eco2` applies ECO 2 to ECO 1's database (about 40 minutes, 24 of them in the detailed route, run eco2-1) and `make eco2-views` writes release 1.4's views, three modes at three corners. `make signoff` builds all three and signs off release 1.4: the sign-off command on ECO 2's configuration, the own checks with the capture simulation and the scan enable check, and the views check. `make release-signoff` and `make eco1-signoff` sign off release 1.1 and ECO 1 the same way. ECO 3 has targets of its own while it is prepared: `make eco3` applies it to ECO 2's database, `make eco3-views` writes release 1.5's views, and `make eco3-signoff` runs the sign-off command on ECO 3's configuration, the own checks (with the FIFO pointer bounds and the four-state reset simulation of the patched RTL) and the views check. ECO 3's frozen table and goals (`signoff/borneo_djr_eco3_frozen.toml`) are written by `make eco3-frozen` from the edit, bound and cell reports, committed, and compared with those reports at sign-off; the file does not exist until ECO 3 has been laid out once. Each sign-off run takes about 30 minutes and 14 to 20 GB. `make eco2-measure` then gives the figures that an ECO is measured by (power, leakage, cells by threshold flavour, delay cells, timing margins per mode and corner). Pin the thread count (`NUM_THREADS=12` for releases 1.0 to 1.4), so that a rerun repeats the release. On the machine of run eco3-0 (15 cores at 2.0 GHz) the databases of release 1.4 took 4 h 43 min to build, the release's detailed route alone 87 minutes. Give no two of the detailed route and the sign-off runs the machine at once: on 48 GB the kernel ends one of them.
 
 Make `build/` a link to a folder outside the work tree before building.
