@@ -30,7 +30,8 @@ out, or a report that cannot be read also ends in ``CHECK FAIL``.
      - ``--input-max``, ``--input-min`` (ps)
    * - clock tree
      - ``checks/clock_tree/run.sh --db build/flow/final.odb --out build/checks/clock_tree``
-     - ``--skew-limit``, ``--insertion-limit`` (ps)
+     - ``--skew-limit``, ``--insertion-limit`` (ps), ``--constraints`` (folder of
+       the three modes' SDC)
    * - SLVT share
      - ``checks/slvt_share/run.sh --db build/flow/final.odb --out build/checks/slvt_share``
      - ``--limit`` (%)
@@ -154,13 +155,18 @@ sets, or if an endpoint has no slack. Seen failing once with
 Clock tree
 ----------
 
-We time functional mode at SS, TT and FF with propagated clocks, after setting
-``clock_tree_built`` and reading ``constraints/func.sdc``. The sinks are the
-clock pins of all registers and every macro input that a clock reaches, so the
-SRAM clock pins are counted. Clock gates are part of the tree, and a sink under a
-gated branch belongs to its root clock. For each of ``clk_core``, ``rx_clk_a``,
-``rx_clk_b`` and ``pclk`` the skew is the latest minus the earliest rising
-arrival at its sinks, and the insertion delay is the latest arrival. Both ends
+We time each of ``func``, ``shift`` and ``capture`` at SS, TT and FF, one
+session for each, with propagated clocks, after setting ``clock_tree_built``
+and reading the mode's constraints. The sinks are the clock pins of all
+registers and every macro clock pin and macro input that a clock reaches, so
+the SRAM clock pins are counted. Clock gates are part of the tree, and a sink
+under a gated branch belongs to its root clock. In ``func`` we judge
+``clk_core``, ``rx_clk_a``, ``rx_clk_b`` and ``pclk``, and in ``shift`` and
+``capture`` ``scan_clk``, which reaches every sink through the root muxes. The
+check fails on a sink without a single clock or on another clock, and on a sink
+count that differs between modes. For each clock the skew is the latest minus
+the earliest rising arrival at its sinks, and the insertion delay is the latest
+arrival. Both ends
 of the skew use the late arrival, so the difference between early and late slew
 propagation is not counted as skew. The figures are taken without the 5% OCV derates, because the timing budget carries
 the derate on a line of its own. The limits are 80 ps of skew and 350 ps of

@@ -320,16 +320,16 @@ The ``clk_core`` skew at SS is 2 ps inside its limit. Its earliest sink is in
 the concealment branch at every corner.
 
 In shift and capture ``scan_clk`` reaches every register through the root
-muxes. On release 1.2's clock tree, which releases 1.3 and 1.4 keep, the own
-clock-tree check reads an insertion delay of 468.3, 334.7 and 259.4 ps and a
-skew of 112.7, 83.5 and 70.4 ps at SS, TT and FF (run eco3-0). The insertion
-delay misses the specification's 350 ps at SS, and the skew misses its 80 ps at
-SS and TT. The trunk and root mux come ahead of a ``clk_core`` tree of over
-300 ps, and the ``pclk`` and MAC legs are padded (ten ``BUFx4f`` on the
-``pclk`` leg) to a little past that tree, so the latest register
+muxes. On release 1.4's database the own clock-tree check reads an insertion
+delay of 468.1, 334.5 and 259.3 ps and a skew of 112.5, 83.2 and 70.2 ps at SS,
+TT and FF (run eco3-0). The insertion delay misses the specification's 350 ps
+at SS, and the skew misses its 80 ps at SS and TT. At SS the trunk, the
+balancing pads and the root mux come ahead of domain trees of up to 237 ps, so
+every domain's registers are over 350 ps from the port. The ``pclk`` leg (ten
+``BUFx4f`` pads) arrives about 50 ps after the others, so the latest register
 (``apb_prdata[11]``) is on the ``pclk`` tree and the earliest in the
-concealment branch. A chip that shifts at 100 MHz has room for this latency,
-and the sign-off of both test modes holds with it.
+concealment branch of ``clk_core``. A chip that shifts at 100 MHz has room for
+this latency, and the sign-off of both test modes holds with it.
 
 Port budgets
 ------------

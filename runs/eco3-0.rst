@@ -237,6 +237,38 @@ What failed or was not done
   registered at the take so that it arrives early in the judging cycle; or a
   new run of the release flow from the repaired RTL, with ECO 1's and ECO 2's
   changes carried into the flow.
-- The ``scan_clk`` figures of the clock-tree check are in the README and the
-  integration notes; the check itself was run on release 1.1's database, whose
-  clock tree ECO 1 and ECO 2 keep.
+- The extended clock-tree check fails on release 1.4's database (rebuilt
+  above, 13.5 minutes for the nine sessions), on ``scan_clk`` alone:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - shift and capture
+       - skew (ps)
+       - insertion (ps)
+       - latest sink
+     * - SS
+       - 112.5
+       - 468.1
+       - ``u_apb_regs.apb_prdata[11]_reg``
+     * - TT
+       - 83.2
+       - 334.5
+       - ``u_apb_regs.apb_prdata[11]_reg``
+     * - FF
+       - 70.2
+       - 259.3
+       - ``u_apb_regs.apb_prdata[11]_reg``
+
+  Its functional figures equal run release-1.4's (``clk_core`` 77.9 ps of
+  skew and 314.7 ps of insertion at SS). The ``scan_clk`` path to the latest
+  register runs through the trunk (``input1230``, then ``load_slew16915`` and
+  ``wire16914``), ten ``BUFx4f`` pads to the ``pclk`` mux at 345 ps, the mux
+  (387.5 ps) and two tree buffers (487.3 ps with the timing derate). The
+  domains' mean arrivals at SS are 421 to 425 ps but 472.5 ps for ``pclk``. In
+  the clock tree stage's database the ``pclk`` leg hangs straight on the
+  trunk's first buffer; from the next stage on, ``load_slew16915`` and
+  ``wire16914`` sit in front of the MAC and ``pclk`` legs. That stage's
+  ``repair_design`` sees ``scan_clk`` as a data input in functional mode and
+  buffered the padded trunk again, and no later stage timed ``scan_clk``. Only
+  a new clock tree can mend both misses; they stand in ``signoff/pending``.

@@ -1,14 +1,18 @@
 source checks/common.tcl
 source flow/clock_arrival.tcl
 set corner [check_corner]
+set mode $::env(CHECK_MODE)
+if {$mode ni {func shift capture}} {
+  error "unknown mode $mode"
+}
 
 read_db $::env(CHECK_DB)
 read_corner_libraries $corner
 read_parasitics
 
-# Functional mode after the tree, so that port budgets count from the mean arrival
+# One mode after the tree, so that port budgets count from the mean arrival
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(CHECK_CONSTRAINTS)/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Skew and insertion are tree figures, so they are taken without the OCV
@@ -17,7 +21,9 @@ unset_timing_derate
 
 # SINKS
 # Register clock pins, and every macro input that a clock reaches in case a
-# macro view has no register. Clock gates are part of the tree.
+# macro view has no register. Macro clock pins are taken even when no clock
+# reaches them, so that a mode which leaves one unclocked fails. Clock gates
+# are part of the tree.
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -28,7 +34,10 @@ foreach pin [all_registers -clock_pins] {
 foreach inst [get_cells *] {
   if {[[[ord::get_db] findMaster [get_property $inst ref_name]] isBlock]} {
     foreach pin [get_pins -of_objects $inst] {
-      if {[get_property $pin direction] eq "input" && [llength [get_property $pin clocks]] > 0} {
+      if {[get_property $pin direction] ne "input"} {
+        continue
+      }
+      if {[get_property $pin is_register_clock] || [llength [get_property $pin clocks]] > 0} {
         dict set sinks [get_full_name $pin] [list $pin macro]
       }
     }
@@ -46,15 +55,18 @@ foreach sink [dict values $sinks] {
     lappend unclocked "[get_full_name $pin] {$clocks}"
     continue
   }
-  set arrival [clock_arrival $pin]
+  if {[catch {clock_arrival $pin} arrival]} {
+    lappend unclocked "[get_full_name $pin] {$clocks}: $arrival"
+    continue
+  }
   dict lappend arrivals [lindex $clocks 0] [list $arrival [get_full_name $pin] $kind]
 }
 
 # Insertion counts from the clock port. The arrival at the port's first load
 # (the driving cell of the constraints and the pin's own short wire) is
 # reported apart and taken off.
-set report [open $::env(CHECK_OUT)/$corner.tsv w]
-puts $report "corner\tdomain\tsinks\tmacro_sinks\tmin_ps\tmax_ps\tmin_pin\tmax_pin\tport_ps"
+set report [open $::env(CHECK_OUT)/$mode.$corner.tsv w]
+puts $report "mode\tcorner\tdomain\tsinks\tmacro_sinks\tmin_ps\tmax_ps\tmin_pin\tmax_pin\tport_ps"
 foreach domain [lsort [dict keys $arrivals]] {
   set sorted [lsort -real -index 0 [dict get $arrivals $domain]]
   set macro_count [llength [lsearch -all -index 2 $sorted macro]]
@@ -82,10 +94,14 @@ foreach domain [lsort [dict keys $arrivals]] {
   if {$port_arrival eq ""} {
     error "clock port [get_full_name $port] drives no cell"
   }
-  puts $report [format "%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f" $corner $domain [llength $sorted] $macro_count \
+  puts $report [format "%s\t%s\t%s\t%d\t%d\t%.1f\t%.1f\t%s\t%s\t%.1f" $mode $corner $domain [llength $sorted] $macro_count \
     $min_arrival $max_arrival $min_pin $max_pin $port_arrival]
 }
 foreach entry $unclocked {
-  puts $report "$corner\tunclocked\t$entry"
+  puts $report "$mode\t$corner\tunclocked\t$entry"
 }
+
+# Every sink taken, clocked or not
+set macro_total [llength [lsearch -all -index 1 [dict values $sinks] macro]]
+puts $report "$mode\t$corner\tall\t[dict size $sinks]\t$macro_total"
 close $report

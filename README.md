@@ -25,9 +25,9 @@ Every figure is release 1.4's, from run release-1.4 (each equal to run release-1
 | slew, capacitance, fanout | no violation | none at any corner or mode; a port buffer on every port | sign-off | closed |
 | hold-buffer area | at most 10% of cell area | 5.18% as placed (6,126 cells, 620.3 of 11,977.9 um2); needed to meet hold in some mode and corner 0.97% (1,139 cells), to keep 10 ps 2.69% (3,185), worst at FF in shift and capture | own check | closed |
 | clock skew per domain | at most 80 ps | clk_core 77.9 ps at SS, 60.6 at TT, 52.4 at FF; MAC and APB clocks 18 to 58 ps | own check | closed |
-| scan_clk skew (shift and capture) | at most 80 ps | 112.7 ps at SS, 83.5 at TT, 70.4 at FF (release 1.2's tree, which 1.3 and 1.4 keep, run eco3-0) | own check | open, `signoff/pending` |
+| scan_clk skew (shift and capture) | at most 80 ps | 112.5 ps at SS, 83.2 at TT, 70.2 at FF (release 1.4's database as rebuilt in run eco3-0) | own check | open, `signoff/pending` |
 | insertion delay | at most 350 ps | clk_core 314.7 ps at SS (from the port's first load); MAC and APB clocks up to 227.5 ps | own check | closed |
-| scan_clk insertion (shift and capture) | at most 350 ps | 468.3 ps at SS, 334.7 at TT, 259.4 at FF (as above) | own check | open, `signoff/pending` |
+| scan_clk insertion (shift and capture) | at most 350 ps | 468.1 ps at SS, 334.5 at TT, 259.3 at FF (as above) | own check | open, `signoff/pending` |
 | clock slew at TT | at most 60 ps | 34.6 ps | sign-off | closed |
 | SLVT share | at most 28% of cells | 5.42% (3,731 of 68,899 cells) | own check | closed |
 | idle standard-cell power | at most 15% of full load | 13.97% at TT | own check | closed |
@@ -53,7 +53,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 ## What is open
 
 - Release 1.5 (ECO 3) is not laid out. On a trial against release 1.1's database the cone copy gave 5,624 cells, the edit's incremental global route of 10,061 nets did not end in 70 minutes, and the seen-bit loop missed by 99 ps after `repair_design` and `repair_timing` on the placement estimate (run eco3-0). Either ECO 3 gets a repair stage before its route (with SLVT freed and the relock qualifier registered at the take), or release 1.5 becomes a new run of the release flow from the repaired RTL.
-- `scan_clk` misses the skew and insertion limits in shift and capture: 112.7 ps and 468.3 ps at SS, and 83.5 ps of skew at TT (`signoff/pending`). The clock trees are kept by every ECO, so only a new clock tree can mend it.
+- `scan_clk` misses the skew and insertion limits in shift and capture: 112.5 ps and 468.1 ps at SS, and 83.2 ps of skew at TT (`signoff/pending`). At SS every domain's registers are over 350 ps from the `scan_clk` port, and the `pclk` leg is about 50 ps later than the others. The clock tree stage's timing repair, which sees `scan_clk` as a data input in functional mode, buffered the balanced trunk again after the legs were padded, and nothing timed `scan_clk` after that. The clock trees are kept by every ECO, so only a new clock tree can mend it.
 - `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
 
 - The shift Liberty models of releases 1.0 to 1.3 leave out the registers behind clock gates (above); only release 1.4's models are fit for shift timing at the chip. A chip that reads the kit's ICG cells in its own OpenSTA session with `scan_en` held at 1 meets the same fault (integration notes, Models by mode). The views check does not judge inputs whose paths all end under `set_max_delay` (the resets in `func`).
