@@ -54,7 +54,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 - Release 1.5 (ECO 3) is not laid out. On a trial against release 1.1's database the cone copy gave 5,624 cells, the edit's incremental global route of 10,061 nets did not end in 70 minutes, and the seen-bit loop missed by 99 ps after `repair_design` and `repair_timing` on the placement estimate (run eco3-0). Either ECO 3 gets a repair stage before its route (with SLVT freed and the relock qualifier registered at the take), or release 1.5 becomes a new run of the release flow from the repaired RTL.
 - `scan_clk` misses the skew and insertion limits in shift and capture: 112.5 ps and 468.1 ps at SS, and 83.2 ps of skew at TT (`signoff/pending`). At SS every domain's registers are over 350 ps from the `scan_clk` port, and the `pclk` leg is about 50 ps later than the others. The clock tree stage's timing repair, which sees `scan_clk` as a data input in functional mode, buffered the balanced trunk again after the legs were padded, and nothing timed `scan_clk` after that. The clock trees are kept by every ECO, so only a new clock tree can mend it.
-- `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
+- `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it, and `eco/eco3_repair.sh` repeats the slack parser of `flow/eco.sh` for three modes. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
 
 - The shift Liberty models of releases 1.0 to 1.3 leave out the registers behind clock gates (above); only release 1.4's models are fit for shift timing at the chip. A chip that reads the kit's ICG cells in its own OpenSTA session with `scan_en` held at 1 meets the same fault (integration notes, Models by mode). The views check does not judge inputs whose paths all end under `set_max_delay` (the resets in `func`).
 - The hold-buffer report's slack without a cell is the slack through it less the cell's own delay: the wire and driver load that change when the cell is taken out are not timed.
