@@ -564,7 +564,7 @@ Known limits of the function
   it are dropped and counted as late or ahead, and a stream relocks only after
   64 headers in a row outside the window while it holds no packet. Headers up to
   511 behind the head are late copies and never count towards a relock, so a
-  sender that restarts less than 512 behind the head loses up to 511 packets
+  sender that restarts less than 575 behind the head loses up to 574 packets
   before the stream takes it up again.
 * The buffer holds 512 pages of 64 bytes and 128 packet descriptors. That is
   10 us at 25 Gb/s for payloads of 179 to 1,460 bytes. Below 179 bytes the

@@ -536,8 +536,9 @@ such headers, the 64th relocks the stream on its own sequence number, provided
 the stream holds no packet and no copy is in flight. Any header inside the window
 clears the count. A header behind the head by 511 or less is a late copy from
 the lagging path: it neither counts nor clears the count, and never relocks the
-stream. A sender that restarts at most 511 behind the head is therefore not
-relocked, and its packets are dropped as late until they reach the head.
+stream. A sender that restarts less than 575 behind the head is therefore not
+relocked, because fewer than 64 of its headers are 512 or more behind, and its
+packets are dropped as late until they reach the head.
 
 ``DELAY`` must not exceed the largest playout delay in the specification for the
 stream's payload size (1,250 units, 10 us, at most).

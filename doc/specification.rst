@@ -164,9 +164,9 @@ sequence numbers a second time. The bound covers the 10 us of path skew that the
 buffer is sized for: at 25 Gb/s one stream carries at most 381 packets in 10 us
 (16-byte payloads with 66 bytes of framing, 26.24 ns each). Headers further
 behind or ahead of the window still relock a drained stream, which covers a
-sender restart. A sender that restarts less than 512 behind the head is not
-relocked. Its packets are dropped as late until they reach the head, at most 511
-of them.
+sender restart. A sender that restarts less than 575 behind the head is not
+relocked, because fewer than 64 of its headers are 512 or more behind. Its
+packets are dropped as late until they reach the head, at most 574 of them.
 
 Copy ends:
 
@@ -796,7 +796,7 @@ What a reset of one domain alone does:
 * ``rx_rst_a_n`` (or ``_b_n``) clears its parser, the write side of its FIFO and
   its counters. The core ends the copy it was writing from that path in error,
   so the other path's copy of the packet can still complete the slot. The parser
-  restarts after its next ``tlast``.
+  restarts after its first ``tlast`` at edge 2 or later.
 * ``presetn`` clears the registers, so every stream is disabled and flushed in the
   core. Counters in the other domains keep their values.
 
