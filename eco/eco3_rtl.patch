@@ -181,7 +181,7 @@ index e3f0637..6ce6341 100644
      end
    end
 diff --git a/rtl/merge.sv b/rtl/merge.sv
-index 9776cea..7fd02ac 100644
+index 9776cea..a5c8808 100644
 --- a/rtl/merge.sv
 +++ b/rtl/merge.sv
 @@ -58,6 +58,8 @@ module merge
@@ -201,7 +201,33 @@ index 9776cea..7fd02ac 100644
  
    // STREAM STATE
    logic [NS-1:0][SEQ_W-1:0]    head_q;
-@@ -269,12 +272,14 @@ module merge
+@@ -116,6 +119,7 @@ module merge
+   logic [STREAM_W-1:0]         judge_stream_q;
+   logic [SEQ_W-1:0]            judge_seq_q;
+   logic [SEQ_W-1:SLOT_W]       judge_seq_high_less_q;  // upper sequence bits minus one
++  logic [SEQ_W-1:TRAIL_W]      judge_seq_trail_more_q; // bits above the trailing span plus one
+   logic [DELAY_W-1:0]          judge_delay_q;
+   logic [SEQ_W-1:0]            judge_head_q;           // head of the judged stream
+   logic [STREAM_W-1:0]         take_stream;
+@@ -147,11 +151,12 @@ module merge
+ 
+   always_ff @(posedge clk) begin
+     if (take_a || take_b) begin
+-      judge_path_q          <= take_b;
+-      judge_stream_q        <= take_stream;
+-      judge_seq_q           <= take_seq;
+-      judge_seq_high_less_q <= take_seq[SEQ_W-1:SLOT_W] - 1'b1;
+-      judge_delay_q         <= take_delay;
++      judge_path_q           <= take_b;
++      judge_stream_q         <= take_stream;
++      judge_seq_q            <= take_seq;
++      judge_seq_high_less_q  <= take_seq[SEQ_W-1:SLOT_W] - 1'b1;
++      judge_seq_trail_more_q <= take_seq[SEQ_W-1:TRAIL_W] + 1'b1;
++      judge_delay_q          <= take_delay;
+     end
+   end
+ 
+@@ -269,6 +274,7 @@ module merge
    logic             low_ahead;
    logic             in_window;
    logic [SEQ_W-1:0] behind;
@@ -209,14 +235,23 @@ index 9776cea..7fd02ac 100644
  
    assign high_equal  = (judge_seq_q[SEQ_W-1:SLOT_W] == judge_head_q[SEQ_W-1:SLOT_W]);
    assign high_borrow = (judge_seq_high_less_q == judge_head_q[SEQ_W-1:SLOT_W]);
-   assign low_ahead   = (judge_seq_q[SLOT_W-1:0] >= judge_head_q[SLOT_W-1:0]);
+@@ -276,6 +282,15 @@ module merge
    assign in_window   = low_ahead ? high_equal : high_borrow;
    assign behind      = judge_head_q - judge_seq_q;
-+  assign trailing    = (behind[SEQ_W-1:TRAIL_W] == '0);
  
++  // Trailing means head - seq is below 512. It is tested like the window, from
++  // registered upper bits, because a subtract here would not settle in the
++  // judging cycle.
++  logic trail_low;
++
++  assign trail_low = (judge_seq_q[TRAIL_W-1:0] <= judge_head_q[TRAIL_W-1:0]);
++  assign trailing  = trail_low ? (judge_seq_q[SEQ_W-1:TRAIL_W] == judge_head_q[SEQ_W-1:TRAIL_W])
++                               : (judge_seq_trail_more_q == judge_head_q[SEQ_W-1:TRAIL_W]);
++
    // COPY END
    logic [1:0]          abort_now;               // aborted, or its stream flushing
-@@ -344,7 +349,7 @@ module merge
+   logic [1:0][NS-1:0]  flight_stream_dec;
+@@ -344,7 +359,7 @@ module merge
    assign hit_clear      = end_clear_now & end_hits_judge;
    assign judge_empty    = hit_clear | (~hit_keep & (judge_state_q == SLOT_EMPTY));
    assign judge_filling  = ~hit_keep & ~hit_clear & (judge_state_q == SLOT_FILLING);
@@ -225,7 +260,7 @@ index 9776cea..7fd02ac 100644
  
    // OTHER COPY AND STREAM OCCUPANCY
    // A copy whose end is taken in this cycle no longer counts as in flight.
-@@ -373,6 +378,10 @@ module merge
+@@ -373,6 +388,10 @@ module merge
    assign holds_none         = judged_slots_empty & ~(|flight_in_judged);
  
    // DECISION
@@ -236,7 +271,7 @@ index 9776cea..7fd02ac 100644
    logic judge_locked_active;
    logic relock_ready;
    logic take_lock;
-@@ -387,13 +396,13 @@ module merge
+@@ -387,13 +406,13 @@ module merge
    assign judge_locked_active = judge_q & judged_active & judged_locked;
    assign relock_ready        = judged_relock_full & holds_none;
    assign take_lock           = judge_q & judged_active & ~judged_locked;
@@ -252,7 +287,7 @@ index 9776cea..7fd02ac 100644
    assign drop_inactive       = judge_q & ~judged_active;
    assign head_reload         = take_lock | take_relock;
  
-@@ -452,23 +461,27 @@ module merge
+@@ -452,23 +471,27 @@ module merge
      logic keep_here;
      logic clear_here;
      logic sched_here;
@@ -280,7 +315,7 @@ index 9776cea..7fd02ac 100644
  
        always_ff @(posedge clk) begin
          if (rst) begin
-@@ -479,6 +492,8 @@ module merge
+@@ -479,6 +502,8 @@ module merge
            state_q[k][j] <= SLOT_COMPLETE;
          end else if (clear) begin
            state_q[k][j] <= SLOT_EMPTY;
@@ -289,7 +324,7 @@ index 9776cea..7fd02ac 100644
          end
        end
  
-@@ -562,7 +577,7 @@ module merge
+@@ -562,7 +587,7 @@ module merge
          end else if (judged_here && judged_active) begin
            if (!drop_outside) begin
              relock_q[k] <= '0;
