@@ -17,9 +17,10 @@ from netlist import Netlist  # noqa: E402
 CONSTANT = re.compile(r"^\d+'[bB]([01])$")
 DRIVE = re.compile(r"^(.+?)x(?:p?\d+)f?_ASAP7_75t_(?:R|L|SL)$")
 WIDTH = 8192                  # random patterns per signal
-RARE = WIDTH // 64            # a net set this seldom is never matched by patterns alone
+RARE = WIDTH // 64            # by default, a net set this seldom is never matched by patterns alone
 GAINED_NAND = "NAND2x1_ASAP7_75t_R"
 GAINED_OAI = "OAI21x1_ASAP7_75t_R"
+INVERTER = "INVx1_ASAP7_75t_R"
 
 
 # LIBERTY
@@ -317,14 +318,16 @@ def new_registers(old, new, points, db_cells):
 
 
 def prove(pairs, old, new, folder):
-    """Names of the pairs whose two nets are not proved equal by z3."""
+    """Names of the pairs whose two nets are not proved equal by z3 (or, with a
+    fourth item that is true, not proved complementary)."""
     lines = ["(set-option :produce-models false)"]
     defined = set()
     old.formulas([pair[1] for pair in pairs], lines, defined)
     new.formulas([pair[2] for pair in pairs], lines, defined)
-    for label, old_net, new_net in pairs:
+    for label, old_net, new_net, *inverted in pairs:
+        old_term = f"(not {old.smt_name(old_net)})" if inverted and inverted[0] else old.smt_name(old_net)
         lines.append("(push 1)")
-        lines.append(f"(assert (xor {old.smt_name(old_net)} {new.smt_name(new_net)}))")
+        lines.append(f"(assert (xor {old_term} {new.smt_name(new_net)}))")
         lines.append("(check-sat)")
         lines.append("(pop 1)")
     path = Path(folder) / "cones.smt2"
@@ -333,7 +336,7 @@ def prove(pairs, old, new, folder):
     answers = result.stdout.split()
     if result.returncode != 0 or len(answers) != len(pairs) or any(a not in ("sat", "unsat", "unknown") for a in answers):
         sys.exit(f"cones: z3 gave no answer for every pair (status {result.returncode}): {result.stderr[:300]}")
-    return [label for (label, _, _), answer in zip(pairs, answers) if answer != "unsat"]
+    return [pair[0] for pair, answer in zip(pairs, answers) if answer != "unsat"]
 
 
 def main():
@@ -345,6 +348,9 @@ def main():
     parser.add_argument("--prefix", default="eco1_cone")
     parser.add_argument("--plan", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--rare", type=int, default=RARE, help="fewest ones or zeros of a reused net's patterns")
+    parser.add_argument("--alternates", action="store_true",
+                        help="where a reused net is refuted, try the next old net of the same or the inverted pattern")
     args = parser.parse_args()
     folder = Path(args.plan).parent
 
@@ -379,11 +385,12 @@ def main():
     # same function, since repair only resized or buffered it. Rare patterns
     # say too little, so such nets are rebuilt.
     existing = {}
+    candidates = {}
     mask = (1 << WIDTH) - 1
     for net, driver in old.driver.items():
         value = old.value(net)
         ones = bin(value).count("1")
-        if ones < RARE or ones > WIDTH - RARE:
+        if ones < args.rare or ones > WIDTH - args.rare:
             continue
         if driver[0] == "cell":
             inst = driver[1]
@@ -399,6 +406,10 @@ def main():
             reference = {"kind": "port", "name": driver[1], "net": net}
         existing.setdefault(value, reference)
         existing.setdefault(~value & mask, None)
+        candidates.setdefault(value, []).append((reference, False))
+        candidates.setdefault(~value & mask, []).append((reference, True))
+    for value in candidates:
+        candidates[value].sort(key=lambda candidate: candidate[1])
 
     # CLOCK GATE ENABLES
     # A register whose gated clock changed only by its gate's enable keeps its
@@ -451,8 +462,13 @@ def main():
     # CONE COPY
     # A reused net that the proof refutes (patterns can miss a difference that
     # only rare inputs show) is banned, and its cone is copied in the next round.
+    # With --alternates only the pair is banned, and the next old net of the
+    # same pattern, or of the inverted one behind a new inverter, is tried,
+    # six times at most for one new net.
     banned = set()
-    for attempt in range(8):
+    tries = {}
+    rounds = 16 if args.alternates else 8
+    for attempt in range(rounds):
         added = []
         made = {}
 
@@ -479,13 +495,27 @@ def main():
             if net in made:
                 return made[net]
             source = new.source(net)
-            found = None if net in banned else existing.get(new.value(net))
+            inverted = False
+            if args.alternates:
+                found = None
+                for candidate, candidate_inverted in candidates.get(new.value(net), []) if tries.get(net, 0) < 6 else []:
+                    if (net, candidate["net"]) not in banned:
+                        found, inverted = candidate, candidate_inverted
+                        break
+            else:
+                found = None if net in banned else existing.get(new.value(net))
             if net in register_outputs:
                 made[net] = register_outputs[net]
             elif source[0] == "const":
                 made[net] = {"kind": "const", "value": source[1]}
             elif source[0] == "leaf" and kept_output(source[1]):
                 made[net] = kept_output(source[1])
+            elif found is not None and inverted:
+                index = len(added)
+                cell = {"name": f"{args.prefix}_{index}", "master": INVERTER, "source": f"inverse of {found['net']}",
+                        "output": "Y", "net": f"{args.prefix}_net_{index}", "inputs": {"A": found}}
+                added.append(cell)
+                made[net] = {"kind": "new", "net": cell["net"], "new_net": net, "inverse_of": found}
             elif found is not None:
                 made[net] = found
             elif source[0] != "cell" or is_clock_gate(new.netlist.cells[source[1]][0]):
@@ -544,14 +574,22 @@ def main():
                 checks.append((f"{item.get('inst', 'port')}/{item.get('pin', item.get('port'))}", signal["net"], target))
         reused = [(f"reuse {signal['net']} as {new_net}", signal["net"], new_net)
                   for new_net, signal in made.items() if signal["kind"] in ("pin", "port")]
+        reused += [(f"reuse ~{signal['inverse_of']['net']} as {new_net}", signal["inverse_of"]["net"], new_net, True)
+                   for new_net, signal in made.items() if "inverse_of" in signal]
         wrong = prove(reused + checks, old, new, folder) if reused or checks else []
-        refuted = {label.split()[-1] for label in wrong if label.startswith("reuse ")}
+        if args.alternates:
+            refuted = {(label.split()[3], label.split()[1].lstrip("~")) for label in wrong if label.startswith("reuse ")}
+        else:
+            refuted = {label.split()[-1] for label in wrong if label.startswith("reuse ")}
         if not wrong:
             break
-        if not refuted or attempt == 7:
+        if not refuted or attempt == rounds - 1:
             sys.exit(f"cones: {len(wrong)} reused nets are not proved equal, first {', '.join(wrong[:5])}")
         print(f"cones: round {attempt + 1} reused {len(reused)} nets, {len(refuted)} refuted and copied instead")
         banned |= refuted
+        for pair in refuted:
+            if args.alternates:
+                tries[pair[0]] = tries.get(pair[0], 0) + 1
 
     if len({cell["name"] for cell in added}) != len(added):
         sys.exit("cones: two copied cells share a name")

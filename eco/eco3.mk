@@ -32,9 +32,11 @@ ECO3_SOURCES := $(RTL_FILES) $(wildcard tb/*.sv) design.json constraints/func.sd
 $(eval $(call eco3_stamp,sources,$(ECO3_SOURCES),))
 $(eval $(call eco3_stamp,synth,$(ECO3_OUT)/sources.stamp flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
 $(eval $(call eco3_stamp,cones,$(ECO3_OUT)/synth/synth.v $(FLOW_OUT)/synth.v $(ECO2_OUT)/final.v eco/cones.py checks/gates/netlist.py,))
-$(eval $(call eco3_stamp,edit,$(ECO3_OUT)/plan.json $(ECO3_START) flow/setup.tcl eco/eco3_edit.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
-$(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/edit.odb flow/setup.tcl eco/bounds.tcl,))
-$(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/edit.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
+$(eval $(call eco3_stamp,edit,$(ECO3_OUT)/plan.json $(ECO3_START) flow/setup.tcl eco/eco3_edit.tcl,))
+$(eval $(call eco3_stamp,place,$(ECO3_OUT)/edit.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl eco/eco3_place.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+$(eval $(call eco3_stamp,placed_cells,$(ECO3_START) $(ECO3_OUT)/placed.odb flow/setup.tcl eco/changes.tcl,))
+$(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/placed.odb $(ECO3_OUT)/reports/eco_placed_cells.txt flow/setup.tcl eco/bounds.tcl,))
+$(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/placed.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call eco3_stamp,repair,$(ECO3_OUT)/detail_route.odb $(ECO3_SRC)/constraints/func.sdc $(ECO3_SRC)/constraints/shift.sdc $(ECO3_SRC)/constraints/capture.sdc \
   flow/setup.tcl flow/eco.tcl eco/capture_repair.tcl eco/eco3_repair.sh eco/route.sh eco/route.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco3_stamp,final,$(ECO3_OUT)/eco.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl flow/final.tcl,$(FILL_CELLS)))
@@ -66,20 +68,28 @@ $(ECO3_OUT)/synth/synth.v: $(ECO3_OUT)/synth.stamp $(ECO3_SRC)/design.json
 # gate. ECO 1 changed only the apb_prdata cones, which ECO 3 rewrites.
 $(ECO3_OUT)/plan.json: $(ECO3_OUT)/cones.stamp
 	$(call run_stage,eco3_cones,python3 eco/cones.py --old $(FLOW_OUT)/synth.v --new $(ECO3_OUT)/synth/synth.v \
-	  --db-netlist $(ECO2_OUT)/final.v --liberty $(ECO1_LIBS) --prefix eco3_cone --plan $@.tmp --report $(ECO3_OUT)/cones.txt)
+	  --db-netlist $(ECO2_OUT)/final.v --liberty $(ECO1_LIBS) --prefix eco3_cone --plan $@.tmp --report $(ECO3_OUT)/cones.txt \
+	  --rare 8 --alternates)
 	mv $@.tmp $@
 
-# EDIT AND ROUTE
+# EDIT, REPAIR BEFORE ROUTING, AND ROUTE
 $(ECO3_OUT)/edit.odb: $(ECO3_OUT)/edit.stamp
 	@mkdir -p $(ECO3_OUT)/reports
 	$(call run_stage,eco3_edit,$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_PLAN=$(ECO3_OUT)/plan.json ECO_OUTPUT=$@ $(OPENROAD) eco/eco3_edit.tcl)
 
-# The bound on rerouted nets, from the edited database before routing
+$(ECO3_OUT)/placed.odb: $(ECO3_OUT)/place.stamp
+	$(call run_stage,eco3_place,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/edit.odb ECO_OUTPUT=$@ $(OPENROAD) eco/eco3_place.tcl)
+
+# Cells and nets changed before routing, in the form of the edit report
+$(ECO3_OUT)/reports/eco_placed_cells.txt: $(ECO3_OUT)/placed_cells.stamp
+	$(call run_stage,eco3_placed_cells,$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_INPUT=$(ECO3_OUT)/placed.odb ECO_EDIT_REPORT=$@ $(OPENROAD) eco/changes.tcl)
+
+# The bound on rerouted nets, from the repaired database before routing
 $(ECO3_OUT)/reports/eco_bounds.txt: $(ECO3_OUT)/bounds.stamp
-	$(call run_stage,eco3_bounds,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/edit.odb ECO_EDIT_REPORT=$(ECO3_OUT)/reports/eco_edit.txt ECO_BOUNDS=$@ $(OPENROAD) eco/bounds.tcl)
+	$(call run_stage,eco3_bounds,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/placed.odb ECO_EDIT_REPORT=$(ECO3_OUT)/reports/eco_placed_cells.txt ECO_BOUNDS=$@ $(OPENROAD) eco/bounds.tcl)
 
 $(ECO3_OUT)/detail_route.odb: $(ECO3_OUT)/detail_route.stamp $(ECO3_OUT)/reports/eco_bounds.txt
-	$(call run_stage,eco3_route,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/edit.odb ECO_OUTPUT=$@ ECO_DRC=$(ECO3_OUT)/reports/detail_route_drc.rpt eco/route.sh)
+	$(call run_stage,eco3_route,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/placed.odb ECO_OUTPUT=$@ ECO_DRC=$(ECO3_OUT)/reports/detail_route_drc.rpt eco/route.sh)
 
 # TIMING REPAIR IN THREE MODES
 $(ECO3_OUT)/eco.odb: $(ECO3_OUT)/repair.stamp
@@ -127,7 +137,8 @@ $(ECO3_VIEWS)/%.sdc: $(ECO3_SRC)/constraints/%.sdc
 # Generated from the reports and committed; sign-off fails if the committed
 # copy no longer matches them.
 ECO3_FROZEN := signoff/borneo_djr_eco3_frozen.toml
-ECO3_FROZEN_INPUTS := --edit $(ECO3_OUT)/reports/eco_edit.txt --bounds $(ECO3_OUT)/reports/eco_bounds.txt --cells $(ECO3_OUT)/reports/eco_cells.txt
+ECO3_FROZEN_INPUTS := --edit $(ECO3_OUT)/reports/eco_edit.txt --placed $(ECO3_OUT)/reports/eco_placed_cells.txt \
+  --bounds $(ECO3_OUT)/reports/eco_bounds.txt --cells $(ECO3_OUT)/reports/eco_cells.txt
 
 eco3-frozen: $(ECO3_OUT)/reports/eco_cells.txt $(ECO3_OUT)/reports/eco_bounds.txt
 	python3 eco/eco3_frozen.py $(ECO3_FROZEN_INPUTS) --out $(ECO3_FROZEN)

@@ -25,9 +25,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUSTMENT)
-global_route -start_incremental
 
 proc find_master {name} {
   set master [$::db findMaster $name]
@@ -296,7 +293,6 @@ foreach net [$block getNets] {
     lappend rerouted $name
   }
 }
-global_route -end_incremental
 
 # REPORT
 set file [open $report_folder/eco_edit.txt w]

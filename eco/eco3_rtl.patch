@@ -181,7 +181,7 @@ index e3f0637..6ce6341 100644
      end
    end
 diff --git a/rtl/merge.sv b/rtl/merge.sv
-index 9776cea..a5c8808 100644
+index 9776cea..f5767ec 100644
 --- a/rtl/merge.sv
 +++ b/rtl/merge.sv
 @@ -58,6 +58,8 @@ module merge
@@ -235,23 +235,25 @@ index 9776cea..a5c8808 100644
  
    assign high_equal  = (judge_seq_q[SEQ_W-1:SLOT_W] == judge_head_q[SEQ_W-1:SLOT_W]);
    assign high_borrow = (judge_seq_high_less_q == judge_head_q[SEQ_W-1:SLOT_W]);
-@@ -276,6 +282,15 @@ module merge
+@@ -276,6 +282,17 @@ module merge
    assign in_window   = low_ahead ? high_equal : high_borrow;
    assign behind      = judge_head_q - judge_seq_q;
  
-+  // Trailing means head - seq is below 512. It is tested like the window, from
++  // Trailing means head - seq is 1 to 511. It is tested like the window, from
 +  // registered upper bits, because a subtract here would not settle in the
 +  // judging cycle.
-+  logic trail_low;
++  logic trail_below;
++  logic trail_above;
 +
-+  assign trail_low = (judge_seq_q[TRAIL_W-1:0] <= judge_head_q[TRAIL_W-1:0]);
-+  assign trailing  = trail_low ? (judge_seq_q[SEQ_W-1:TRAIL_W] == judge_head_q[SEQ_W-1:TRAIL_W])
-+                               : (judge_seq_trail_more_q == judge_head_q[SEQ_W-1:TRAIL_W]);
++  assign trail_below = (judge_seq_q[TRAIL_W-1:0] < judge_head_q[TRAIL_W-1:0]);
++  assign trail_above = (judge_seq_q[TRAIL_W-1:0] > judge_head_q[TRAIL_W-1:0]);
++  assign trailing    = (trail_below & (judge_seq_q[SEQ_W-1:TRAIL_W] == judge_head_q[SEQ_W-1:TRAIL_W]))
++                     | (trail_above & (judge_seq_trail_more_q == judge_head_q[SEQ_W-1:TRAIL_W]));
 +
    // COPY END
    logic [1:0]          abort_now;               // aborted, or its stream flushing
    logic [1:0][NS-1:0]  flight_stream_dec;
-@@ -344,7 +359,7 @@ module merge
+@@ -344,7 +361,7 @@ module merge
    assign hit_clear      = end_clear_now & end_hits_judge;
    assign judge_empty    = hit_clear | (~hit_keep & (judge_state_q == SLOT_EMPTY));
    assign judge_filling  = ~hit_keep & ~hit_clear & (judge_state_q == SLOT_FILLING);
@@ -260,7 +262,7 @@ index 9776cea..a5c8808 100644
  
    // OTHER COPY AND STREAM OCCUPANCY
    // A copy whose end is taken in this cycle no longer counts as in flight.
-@@ -373,6 +388,10 @@ module merge
+@@ -373,11 +390,18 @@ module merge
    assign holds_none         = judged_slots_empty & ~(|flight_in_judged);
  
    // DECISION
@@ -271,23 +273,44 @@ index 9776cea..a5c8808 100644
    logic judge_locked_active;
    logic relock_ready;
    logic take_lock;
-@@ -387,13 +406,13 @@ module merge
+-  logic take_relock;
++  logic relock_outside;
++  logic late_copy;
+   logic first_in_window;
++  (* keep *) logic judge_first_any;
++  (* keep *) logic head_reload_any;
+   logic second_copy;
+   logic judge_write;
+   logic drop_duplicate;
+@@ -387,15 +411,23 @@ module merge
    assign judge_locked_active = judge_q & judged_active & judged_locked;
    assign relock_ready        = judged_relock_full & holds_none;
    assign take_lock           = judge_q & judged_active & ~judged_locked;
 -  assign take_relock         = judge_locked_active & ~in_window & relock_ready;
-+  assign take_relock         = judge_locked_active & ~in_window & ~trailing & relock_ready;
++  assign relock_outside      = judge_locked_active & ~in_window & relock_ready;
++  assign late_copy           = judge_locked_active & trailing;
    assign first_in_window     = judge_locked_active & in_window & judge_empty;
    assign second_copy         = judge_locked_active & in_window & judge_filling & other_live;
-   assign judge_first         = take_lock | take_relock | first_in_window;
+-  assign judge_first         = take_lock | take_relock | first_in_window;
++
++  // A late copy vetoes a relock after the rest of the decision, from
++  // registers only, because the decision itself settles late in the cycle.
++  // The decision is kept as nets of its own, which the ECO on the released
++  // layout reuses. A trailing header is never inside the window.
++  assign judge_first_any     = take_lock | relock_outside | first_in_window;
++  assign head_reload_any     = take_lock | relock_outside;
++  assign judge_first         = judge_first_any & ~late_copy;
++  assign head_reload         = head_reload_any & ~late_copy;
    assign judge_write         = judge_first | second_copy;
    assign drop_duplicate      = judge_locked_active & in_window & judge_complete;
 -  assign drop_outside        = judge_locked_active & ~in_window & ~relock_ready;
 +  assign drop_outside        = judge_locked_active & ~in_window & (trailing | ~relock_ready);
    assign drop_inactive       = judge_q & ~judged_active;
-   assign head_reload         = take_lock | take_relock;
+-  assign head_reload         = take_lock | take_relock;
  
-@@ -452,23 +471,27 @@ module merge
+   // DUE TIME OF A FIRST COPY
+   // The due time lands in the slot one cycle after the judging cycle. Only
+@@ -452,23 +484,27 @@ module merge
      logic keep_here;
      logic clear_here;
      logic sched_here;
@@ -315,7 +338,7 @@ index 9776cea..a5c8808 100644
  
        always_ff @(posedge clk) begin
          if (rst) begin
-@@ -479,6 +502,8 @@ module merge
+@@ -479,6 +515,8 @@ module merge
            state_q[k][j] <= SLOT_COMPLETE;
          end else if (clear) begin
            state_q[k][j] <= SLOT_EMPTY;
@@ -324,7 +347,7 @@ index 9776cea..a5c8808 100644
          end
        end
  
-@@ -562,7 +587,7 @@ module merge
+@@ -562,7 +600,7 @@ module merge
          end else if (judged_here && judged_active) begin
            if (!drop_outside) begin
              relock_q[k] <= '0;
