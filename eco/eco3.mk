@@ -33,7 +33,7 @@ $(eval $(call eco3_stamp,sources,$(ECO3_SOURCES),))
 $(eval $(call eco3_stamp,synth,$(ECO3_OUT)/sources.stamp flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
 $(eval $(call eco3_stamp,cones,$(ECO3_OUT)/synth/synth.v $(FLOW_OUT)/synth.v $(ECO2_OUT)/final.v eco/cones.py checks/gates/netlist.py,))
 $(eval $(call eco3_stamp,edit,$(ECO3_OUT)/plan.json $(ECO3_START) flow/setup.tcl eco/eco3_edit.tcl,))
-$(eval $(call eco3_stamp,place,$(ECO3_OUT)/edit.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl eco/eco3_place.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+$(eval $(call eco3_stamp,place,$(ECO3_OUT)/edit.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl eco/eco3_place.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco3_stamp,placed_cells,$(ECO3_START) $(ECO3_OUT)/placed.odb flow/setup.tcl eco/changes.tcl,))
 $(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/placed.odb $(ECO3_OUT)/reports/eco_placed_cells.txt flow/setup.tcl eco/bounds.tcl,))
 $(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/placed.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))

@@ -1,8 +1,8 @@
 # ECO 3 timing repair before routing. The copied cones come from a fresh
 # synthesis and stand where the edit put them, so they are buffered and sized
-# here, first on placement parasitics and then on global-route parasitics.
-# Only new and resized cells move. The whole design is routed globally, because
-# the incremental router did not finish on the ten thousand changed nets.
+# here on placement parasitics. Only new and resized cells move. The global
+# route is a full one, because the incremental router did not finish on the
+# ten thousand changed nets, and so is the detailed route after it.
 source flow/setup.tcl
 set ::clock_tree_built 1
 read_db $::env(ECO_INPUT)
@@ -17,19 +17,21 @@ define_scene func_ff -mode default -liberty [corner_libraries FF]
 read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 set_wire_parasitics
-set_flow_dont_use
+
+# SLVT is free here, unlike in the release flow before its clock tree: the
+# copied cones are deeper than the logic they replace, and 5% of the cells are
+# SLVT against a limit of 28%.
+proc set_eco_dont_use {} {
+  set_flow_dont_use
+  unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+}
+set_eco_dont_use
 
 set block [ord::get_db_block]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-proc net_pins {net} {
-  return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
-}
-set connections [dict create]
-foreach net [$block getNets] {
-  dict set connections [$net getName] [net_pins $net]
 }
 
 proc slack_line {label} {
@@ -73,42 +75,43 @@ proc route_globally {} {
 estimate_parasitics -placement
 lappend lines [slack_line "edited, placement"]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+# Buffer removal is skipped: on this database it crashed the resizer (signal
+# 11 in UnbufferMove).
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
 lappend lines [slack_line "repaired, placement"]
 legalize
 
-# GLOBAL-ROUTE PARASITICS
-route_globally
-lappend lines [slack_line "global route"]
-if {[sta::worst_slack -scene func_ss -max] < $::env(SETUP_MARGIN_PS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
-  legalize
-  route_globally
-  lappend lines [slack_line "repaired, global route"]
-}
-report_checks -path_delay max -group_path_count 3 -fields {fanout} -digits 1 > $out/reports/eco3_place_paths.txt
-
-# ROUTES OF CHANGED NETS
-# Nets whose pins or whose cells' masters changed lose their wires.
+# ROUTES
+# Every signal and clock net loses its wires and the whole block is routed
+# again. With the old wires in place the global router took the changed nets
+# around them: the new cones' nets came out at up to 24 fF and the seen-bit loop
+# at -244 ps, against +12 ps on the placement estimate.
 set rerouted 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set name [$net getName]
-  set changed [expr {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]}]
-  foreach iterm [$net getITerms] {
-    set inst_name [[$iterm getInst] getName]
-    if {![dict exists $masters $inst_name] || [dict get $masters $inst_name] ne [[[$iterm getInst] getMaster] getName]} {
-      set changed 1
-    }
-  }
-  if {$changed} {
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-utl::info FLW 751 "$rerouted more routed nets changed by the repair"
+utl::info FLW 751 "wires of $rerouted nets destroyed"
+
+# GLOBAL ROUTE
+# Setup is repaired once more on global-route parasitics, with the changed nets
+# routed incrementally. Misses left here go to the repair after detailed
+# routing, on extracted parasitics.
+route_globally
+lappend lines [slack_line "global route"]
+if {[sta::worst_slack -scene func_ss -max] < $::env(SETUP_MARGIN_PS)} {
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100 -skip_buffer_removal
+  legalize
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  lappend lines [slack_line "repaired, global route"]
+}
+report_checks -path_delay max -group_path_count 3 -fields {fanout} -digits 1 > $out/reports/eco3_place_paths.txt
+
 
 set file [open $out/reports/eco3_place.txt w]
 puts $file [join $lines "\n"]

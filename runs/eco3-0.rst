@@ -1,4 +1,4 @@
-Run eco3-1: ECO 3 on release 1.4 (release 1.5)
+Run eco3-0: ECO 3 on release 1.4 (release 1.5)
 ==============================================
 
 ECO 3 repairs five faults of release 1.4 on its routed database, with
