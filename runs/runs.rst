@@ -167,6 +167,15 @@ Runs
      - incremental route not finished
      - not routed
      - not measured
+   * - eco3-1
+     - release 1.4's databases as in eco3-0; scripts and patches of this record's commit
+     - ECO 3 cone copy, repair before routing, whole-block route (release 1.5, not signed off)
+     - +2.19 (func SS, global route, before the detailed route)
+     - 0 (global route)
+     - +3.71 func FF (global route)
+     - 0 (global route)
+     - route unfinished: 206 router violations after 10 passes
+     - not measured
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -180,4 +189,4 @@ place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``ro
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
 ``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``,
-``eco3-0.rst``.
+``eco3-0.rst``, ``eco3-1.rst``.
