@@ -7,10 +7,11 @@ and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
 time and scan on the north edge. The port-level rules are in the Interface
 document and the design behind them in the specification.
 
-The block handed over is release 1.3: release 1.1's routed database with
+The block handed over is release 1.4: release 1.1's routed database with
 ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2) and ECO 2 on
 that (capture timed as a third mode, 117 delay cells on the crossing paths
-under ``scan_clk``), placement and clock tree unchanged. Runs eco2-1 and
+under ``scan_clk``), placement and clock tree unchanged, with the views and
+reports of release 1.4 (Models by mode). Runs eco2-1 and
 release-1.3 are release 1.3's database (built twice), and a figure that ECO 2 does not change is given from the run
 that measured it first. Each measured figure below names its run. Run route-3
 is the database of release 1.0 (RTL of commit 25925da); run release-1.1 built
@@ -663,12 +664,10 @@ libraries the same way, or leave ``scan_en`` free in shift as our flow does.
 Open at hand-off
 ----------------
 
-Release 1.4 is signed off: the sign-off command gives SIGNOFF PASS on ECO 2's
-configuration, in ``func``, ``shift`` and ``capture`` (run release-1.4), as it
-did for release 1.3 (run release-1.3) on the same database, and on the release
-configuration and ECO 1's for release 1.2 (run release-1.2). Release 1.4
-changes only the shift models and the reports (Models by mode). Nothing stands
-in the sign-off pending list.
+Release 1.4 has SIGNOFF PASS from the sign-off command on ECO 2's
+configuration, in ``func``, ``shift`` and ``capture`` (run release-1.4), but it
+is not signed off: the own clock-tree check misses the ``scan_clk`` limits in
+shift and capture (Clocks), and the sign-off pending list holds those two misses.
 
 Margins that the chip should know, releases 1.3 and 1.4 (runs eco2-1,
 release-1.3 and release-1.4):

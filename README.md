@@ -4,9 +4,9 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/eco2.png" width="600" alt="borneo_djr after ECO 2: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above; the 117 delay cells of ECO 2 framed in red, most among the ingress FIFOs in the west">
 
-The block is **signed off** as release 1.4, in three modes: `func`, `shift` and `capture`. In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed every own check and the views check, and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build. The databases were built by a make command of their own, before the checkout moved on to the commit with this release's views and checks. The own clock-tree check has since been extended to `scan_clk`, and on this layout it finds the insertion delay and skew of `scan_clk` in shift and capture over the specification's limits (targets table, `signoff/pending`), so release 1.4 does not meet every target.
+The block handed over is release 1.4. It has SIGNOFF PASS from the sign-off command in three modes, `func`, `shift` and `capture`, but it is **not signed off**: the own clock-tree check misses the `scan_clk` limits in shift and capture (targets table, `signoff/pending`). In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed the views check and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build.
 
-- **Release 1.5** (ECO 3 on release 1.4's database) is laid out but not signed off. It repairs five faults of release 1.4 (late copies of a lagging path relocked a drained stream and left `m_pkt` twice; complete slots stopped being due after 2,048 units of output stall; a counter read that met its domain's reset returned 0 without `pslverr`; the FIFO read pointers were bounded to a MAC period instead of a core period; `scan_clk` was never measured). Its RTL, bench and constraint changes are patches in `eco/` (`eco/eco3_*.patch`), and the specification, interface and integration notes describe the repaired design. On the patched RTL the bench, coverage and mutants pass and the four-state reset simulation passes (run eco3-1, `runs/eco3-1.rst`); the three new bench cases fail on release 1.4's RTL (run eco3-0). In run eco3-1 the cone copy put 3,671 cells into release 1.4's database, the repair before routing (SLVT free) brought setup at SS to +2.19 ps on global-route parasitics, and the whole block was routed again, but the detailed route had not finished: 206 router violations were left after ten passes, where release 1.4's own route reached none after eight. Its timing on extracted parasitics, views and sign-off (`make eco3-signoff`) are still to run, so release 1.4 remains the signed-off release and still has these faults.
+- **Release 1.5** (ECO 3 on release 1.4's database) is laid out but not signed off. It repairs five faults of release 1.4 (late copies of a lagging path relocked a drained stream and left `m_pkt` twice; complete slots stopped being due after 2,048 units of output stall; a counter read that met its domain's reset returned 0 without `pslverr`; the FIFO read pointers were bounded to a MAC period instead of a core period; `scan_clk` was never measured). Its RTL, bench and constraint changes are patches in `eco/` (`eco/eco3_*.patch`), and the specification, interface and integration notes describe the repaired design. On the patched RTL the bench, coverage and mutants pass and the four-state reset simulation passes (run eco3-1, `runs/eco3-1.rst`); the three new bench cases fail on release 1.4's RTL (run eco3-0). In run eco3-1 the cone copy put 3,671 cells into release 1.4's database, the repair before routing (SLVT free) brought setup at SS to +2.19 ps on global-route parasitics, and the whole block was routed again, but the detailed route had not finished: 206 router violations were left after ten passes, where release 1.4's own route reached none after eight. Its timing on extracted parasitics, views and sign-off (`make eco3-signoff`) are still to run, and release 1.4, which has these faults, remains the release handed over.
 - **Release 1.4** is commit 5d02586: release 1.3's database with views and reports that time every register in shift. The kit's clock gate Liberty makes OpenSTA disable the rising `CLK` to `GCLK` arc of a gate whose `SE` is held at 1, so release 1.3's shift models had no arc on 363 of the 573 ports that registers launch or capture, and the hold-buffer report read no slack through 6,060 of 6,126 delay cells in shift. The views and every own timing session now read a run-time copy of the kit's SEQ Liberty without that condition, as sign-off's timer does. The shift models have arcs on all 573 (874 arcs, equal to the capture models'), the views check fails when a port that a register launches or captures lacks its arc, and the hold-buffer report gives each delay cell's slack through it and without it in every mode and corner. The RTL, flow, ECO scripts, database and ID (`32'h444A_5202`) are release 1.3's, and so is every sign-off figure.
 - **Release 1.3** is commit b55baa9, release 1.2 with ECO 2 (its build inputs are those of 850eb0f, from which run release-1.3 was cloned; the checkout took b55baa9's recorded figures before the sign-off step). Capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
 - **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
