@@ -36,6 +36,10 @@ $(eval $(call eco1_stamp,edit,$(ECO1_OUT)/plan.json $(FLOW_OUT)/final.odb flow/s
 $(eval $(call eco1_stamp,detail_route,$(ECO1_OUT)/edit.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call eco1_stamp,eco,$(ECO1_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco1_stamp,final,$(ECO1_OUT)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
+$(eval $(call eco1_stamp,bounds,$(ECO1_OUT)/edit.odb flow/setup.tcl eco/bounds.tcl,))
+$(eval $(call eco1_stamp,stream_gds,$(ECO1_OUT)/final.def flow/stream_gds.py,))
+$(eval $(call eco1_stamp,abstract,$(ECO1_OUT)/final.odb flow/abstract.tcl,))
+$(eval $(call eco1_stamp,image,$(ECO1_OUT)/final.def flow/image.py eco/image.py,))
 
 # PATCHED SOURCES AND SYNTHESIS
 $(ECO1_SRC)/design.json: $(ECO1_OUT)/sources.stamp
@@ -56,7 +60,7 @@ $(ECO1_OUT)/edit.odb: $(ECO1_OUT)/edit.stamp
 	$(call run_stage,eco1_edit,env $(ECO1_ENV) ECO_START=$(FLOW_OUT)/final.odb ECO_PLAN=$(ECO1_OUT)/plan.json ECO_OUTPUT=$@ $(OPENROAD) eco/edit.tcl)
 
 # The bound on rerouted nets, from the edited database before routing
-$(ECO1_OUT)/reports/eco_bounds.txt: $(ECO1_OUT)/edit.odb eco/bounds.tcl
+$(ECO1_OUT)/reports/eco_bounds.txt: $(ECO1_OUT)/bounds.stamp
 	$(call run_stage,eco1_bounds,env $(ECO1_ENV) ECO_INPUT=$(ECO1_OUT)/edit.odb ECO_EDIT_REPORT=$(ECO1_OUT)/reports/eco_edit.txt ECO_BOUNDS=$@ $(OPENROAD) eco/bounds.tcl)
 
 $(ECO1_OUT)/detail_route.odb: $(ECO1_OUT)/detail_route.stamp $(ECO1_OUT)/reports/eco_bounds.txt
@@ -71,7 +75,7 @@ $(ECO1_OUT)/final.odb: $(ECO1_OUT)/final.stamp
 
 $(ECO1_OUT)/final.def $(ECO1_OUT)/final.v: $(ECO1_OUT)/final.odb
 
-$(ECO1_OUT)/final.gds: $(ECO1_OUT)/final.odb flow/stream_gds.py
+$(ECO1_OUT)/final.gds: $(ECO1_OUT)/stream_gds.stamp
 	$(call run_stage,eco1_stream_gds,env $(ECO1_ENV) $(PYTHON_EXE) flow/stream_gds.py $(ECO1_OUT)/final.def $@)
 
 ECO1_VIEWS := $(ECO1_OUT)/views
@@ -79,13 +83,15 @@ ECO1_VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),
 
 eco1-views: $(ECO1_VIEWS)/borneo_djr.lef $(ECO1_VIEW_LIBS) $(ECO1_VIEWS)/borneo_djr.gds $(ECO1_VIEWS)/func.sdc $(ECO1_VIEWS)/shift.sdc
 
-$(ECO1_VIEWS)/borneo_djr.lef: $(ECO1_OUT)/final.odb flow/abstract.tcl
+$(ECO1_VIEWS)/borneo_djr.lef: $(ECO1_OUT)/abstract.stamp
 	$(call run_stage,eco1_abstract,env $(ECO1_ENV) $(OPENROAD) flow/abstract.tcl)
 
 $(ECO1_VIEWS)/borneo_djr.spef: $(ECO1_VIEWS)/borneo_djr.lef
 
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco1_stamp,view_$(mode)_$(corner),$(ECO1_VIEWS)/borneo_djr.spef flow/views.tcl flow/clock_gate_liberty.tcl constraints/$(mode).sdc,))))
+
 define eco1_view_rule
-$(ECO1_VIEWS)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(ECO1_VIEWS)/borneo_djr.spef flow/views.tcl flow/clock_gate_liberty.tcl constraints/$(1).sdc
+$(ECO1_VIEWS)/borneo_djr_$(1)_$(shell echo $(2) | tr A-Z a-z).lib: $(ECO1_OUT)/view_$(1)_$(2).stamp
 	$$(call run_stage,eco1_view_$(1)_$(2),env $(ECO1_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(OPENROAD) flow/views.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call eco1_view_rule,$(mode),$(corner)))))
@@ -95,7 +101,7 @@ $(ECO1_VIEWS)/borneo_djr.gds: $(ECO1_OUT)/final.gds
 
 $(ECO1_VIEWS)/%.sdc: constraints/%.sdc
 	@mkdir -p $(ECO1_VIEWS)
-	cp $< $@
+	cmp -s $< $@ || cp $< $@
 
 # OWN CHECKS ON THE ECO DATABASE
 # The scan check also runs the functional mode with traffic and expects every
@@ -122,5 +128,5 @@ eco1-signoff: eco1-views
 	exit $$status
 
 # LAYOUT PICTURE WITH THE NEW CELLS MARKED
-$(ECO1_OUT)/final.png: $(ECO1_OUT)/final.def flow/image.py eco/image.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -r eco/image.py
+$(ECO1_OUT)/final.png: $(ECO1_OUT)/image.stamp
+	klayout -zz -rd def_file=$(ECO1_OUT)/final.def -rd png_file=$@ -r eco/image.py

@@ -163,5 +163,6 @@ eco2-measure: $(ECO2_OUT)/final.odb
 # LAYOUT PICTURE WITH THE NEW CELLS MARKED
 eco2-image: $(ECO2_OUT)/final.png
 
-$(ECO2_OUT)/final.png: $(ECO2_OUT)/final.def $(ECO2_OUT)/reports/eco_cells.txt flow/image.py eco/image.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -rd changes=$(ECO2_OUT)/reports/eco_cells.txt -rd eco_name="ECO 2" -r eco/image.py
+$(eval $(call eco2_stamp,image,$(ECO2_OUT)/final.def $(ECO2_OUT)/reports/eco_cells.txt flow/image.py eco/image.py,))
+$(ECO2_OUT)/final.png: $(ECO2_OUT)/image.stamp
+	klayout -zz -rd def_file=$(ECO2_OUT)/final.def -rd png_file=$@ -rd changes=$(ECO2_OUT)/reports/eco_cells.txt -rd eco_name="ECO 2" -r eco/image.py

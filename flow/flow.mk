@@ -148,14 +148,18 @@ flow-image: $(FLOW_OUT)/detail_place.png $(FLOW_OUT)/final.png
 # Track use of the routed signal wires on M2 to M7, in tiles of 2 um
 flow-congestion: $(FLOW_OUT)/final_congestion.png
 
-$(FLOW_OUT)/final_congestion.png: $(FLOW_OUT)/final.def flow/congestion.py
-	python3 flow/congestion.py $< $@
+$(eval $(call stage_stamp,final_congestion,$(FLOW_OUT)/final.def flow/congestion.py,))
+$(eval $(call stage_stamp,detail_place_image,$(PLACED_ODB) flow/image.py,))
+$(eval $(call stage_stamp,final_image,$(FLOW_OUT)/final.def flow/image.py,))
 
-$(FLOW_OUT)/detail_place.png: $(PLACED_ODB) flow/image.py
+$(FLOW_OUT)/final_congestion.png: $(FLOW_OUT)/final_congestion.stamp
+	python3 flow/congestion.py $(FLOW_OUT)/final.def $@
+
+$(FLOW_OUT)/detail_place.png: $(FLOW_OUT)/detail_place_image.stamp
 	klayout -zz -rd def_file=$(FLOW_OUT)/detail_place.def -rd png_file=$@ -r flow/image.py
 
-$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/image.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -r flow/image.py
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final_image.stamp
+	klayout -zz -rd def_file=$(FLOW_OUT)/final.def -rd png_file=$@ -r flow/image.py
 
 # CLOCK TREE, ROUTING AND GDS
 .PHONY: cts cts_shift cts_repair global_route global_route_shift detail_route eco final route
@@ -208,5 +212,6 @@ $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp
 
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.odb flow/stream_gds.py
+$(eval $(call stage_stamp,stream_gds,$(FLOW_OUT)/final.def flow/stream_gds.py,))
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/stream_gds.stamp
 	$(call run_stage,stream_gds,$(PYTHON_EXE) flow/stream_gds.py $(FLOW_OUT)/final.def $@)
