@@ -14,6 +14,10 @@ ECO3_SDC_PATCH := eco/eco3_constraints.patch
 ECO3_MODES     := func shift capture
 ECO3_HOLD_MARGIN_PS ?= 10
 ECO3_HOLD_CELLS ?= */HB1xp67_ASAP7_75t_R
+# Target density of the copied gates' global placement, and the sites kept
+# clear on either side of each cell that the repair before routing moves
+ECO3_PATCH_DENSITY ?= 0.7
+ECO3_PATCH_PAD ?= 4
 ECO3_ENV       := env -C $(ECO3_TREE) FLOW_OUT=$(ECO3_OUT)
 
 .PHONY: eco3 eco3-views eco3-checks eco3-signoff eco3-image eco3-measure eco3-frozen
@@ -33,7 +37,7 @@ $(eval $(call eco3_stamp,sources,$(ECO3_SOURCES),))
 $(eval $(call eco3_stamp,synth,$(ECO3_OUT)/sources.stamp flow/synth.tcl flow/abc.script,$(ABC_DELAY_PS) $(SYNTH_VT) $(SYNTH_DONT_USE) $(CLOCK_GATE_MIN)))
 $(eval $(call eco3_stamp,cones,$(ECO3_OUT)/synth/synth.v $(FLOW_OUT)/synth.v $(ECO2_OUT)/final.v eco/cones.py checks/gates/netlist.py,))
 $(eval $(call eco3_stamp,edit,$(ECO3_OUT)/plan.json $(ECO3_START) flow/setup.tcl eco/eco3_edit.tcl,))
-$(eval $(call eco3_stamp,place,$(ECO3_OUT)/edit.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl eco/eco3_place.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+$(eval $(call eco3_stamp,place,$(ECO3_OUT)/edit.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl eco/eco3_place.tcl,$(ECO3_PATCH_DENSITY) $(ECO3_PATCH_PAD) $(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco3_stamp,placed_cells,$(ECO3_START) $(ECO3_OUT)/placed.odb flow/setup.tcl eco/changes.tcl,))
 $(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/placed.odb $(ECO3_OUT)/reports/eco_placed_cells.txt flow/setup.tcl eco/bounds.tcl,))
 $(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/placed.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
@@ -78,7 +82,7 @@ $(ECO3_OUT)/edit.odb: $(ECO3_OUT)/edit.stamp
 	$(call run_stage,eco3_edit,$(ECO3_ENV) ECO_START=$(ECO3_START) ECO_PLAN=$(ECO3_OUT)/plan.json ECO_OUTPUT=$@ $(OPENROAD) eco/eco3_edit.tcl)
 
 $(ECO3_OUT)/placed.odb: $(ECO3_OUT)/place.stamp
-	$(call run_stage,eco3_place,$(ECO3_ENV) ECO_INPUT=$(ECO3_OUT)/edit.odb ECO_OUTPUT=$@ $(OPENROAD) eco/eco3_place.tcl)
+	$(call run_stage,eco3_place,$(ECO3_ENV) ECO_PATCH_DENSITY=$(ECO3_PATCH_DENSITY) ECO_PATCH_PAD=$(ECO3_PATCH_PAD) ECO_INPUT=$(ECO3_OUT)/edit.odb ECO_OUTPUT=$@ $(OPENROAD) eco/eco3_place.tcl)
 
 # Cells and nets changed before routing, in the form of the edit report
 $(ECO3_OUT)/reports/eco_placed_cells.txt: $(ECO3_OUT)/placed_cells.stamp
@@ -184,5 +188,6 @@ eco3-measure: $(ECO3_OUT)/final.odb
 # LAYOUT PICTURE WITH THE NEW CELLS MARKED
 eco3-image: $(ECO3_OUT)/final.png
 
-$(ECO3_OUT)/final.png: $(ECO3_OUT)/final.def $(ECO3_OUT)/reports/eco_cells.txt flow/image.py eco/image.py
-	klayout -zz -rd def_file=$< -rd png_file=$@ -rd changes=$(ECO3_OUT)/reports/eco_cells.txt -rd eco_name="ECO 3" -r eco/image.py
+$(eval $(call eco3_stamp,image,$(ECO3_OUT)/final.def $(ECO3_OUT)/reports/eco_cells.txt flow/image.py eco/image.py,))
+$(ECO3_OUT)/final.png: $(ECO3_OUT)/image.stamp
+	klayout -zz -rd def_file=$(ECO3_OUT)/final.def -rd png_file=$@ -rd changes=$(ECO3_OUT)/reports/eco_cells.txt -rd eco_name="ECO 3" -r eco/image.py

@@ -29,9 +29,36 @@ proc set_eco_dont_use {} {
 set_eco_dont_use
 
 set block [ord::get_db_block]
+
+# PLACEMENT OF THE PATCH
+# The edit puts each copied gate halfway between its loads and the drivers of
+# its inputs. A global placement of the copied gates alone, with every other
+# cell fixed, places them by wire length instead. The new registers stay where
+# the edit put them, by the register whose clock and chain they share.
+set fixed {}
+set patch {}
+foreach inst [$block getInsts] {
+  if {[string match eco3_cone_* [$inst getName]]} {
+    lappend patch [$inst getName]
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_placement -skip_initial_place -skip_io -density $::env(ECO_PATCH_DENSITY)
+foreach inst $fixed {
+  $inst setPlacementStatus PLACED
+}
+utl::info FLW 752 "[llength $patch] copied gates placed globally"
+
+# Cells of the edit with their masters; the copied gates are left out, so that
+# every legalization below moves them with the new and resized cells
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+foreach name $patch {
+  dict unset masters $name
 }
 
 proc slack_line {label} {
@@ -44,17 +71,23 @@ proc slack_line {label} {
 }
 set lines {}
 
-# Only new and resized cells are legalized
+# Only the copied gates and the new and resized cells are legalized. Each of
+# them keeps ECO_PATCH_PAD sites clear on either side: the patch crowds the
+# merge unit, and the router needs the room there to reach the pins.
 proc legalize {} {
   set locked {}
+  set moving {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {[dict exists $::masters $name] && [dict get $::masters $name] eq [[$inst getMaster] getName]
         && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      lappend moving [sta::find_instance $name]
     }
   }
+  set_placement_padding -instances $moving -left $::env(ECO_PATCH_PAD) -right $::env(ECO_PATCH_PAD)
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -72,6 +105,7 @@ proc route_globally {} {
 }
 
 # PLACEMENT PARASITICS
+legalize
 estimate_parasitics -placement
 lappend lines [slack_line "edited, placement"]
 repair_design -slew_margin $::env(SLEW_MARGIN_PCT) -cap_margin $::env(SLEW_MARGIN_PCT)
