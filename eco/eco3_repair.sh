@@ -17,6 +17,29 @@ rm -rf "$work"
 mkdir -p "$work" "$out/reports"
 : > "$report"
 
+# The repair session is ECO 2's wrapper of the release's ECO script
+# (eco/capture_repair.tcl) with two changes for ECO 3's cells, as in the
+# repair before routing (eco/eco3_place.tcl): the resizer's buffer removal is
+# left out, since it crashed with signal 11 in UnbufferMove on ECO 3's
+# database, and SLVT cells are free, except the small, sequential and clock
+# gate ones.
+cat > "$work/repair.tcl" <<'TCL'
+rename repair_timing release_repair_timing
+proc repair_timing {args} {
+  if {"-setup" in $args} {
+    lappend args -skip_buffer_removal
+  }
+  release_repair_timing {*}$args
+}
+rename set_dont_use release_set_dont_use
+proc set_dont_use {cells} {
+  release_set_dont_use $cells
+  release_unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+  release_set_dont_use {*x1p*_ASAP7_75t_SL *xp*_ASAP7_75t_SL DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}
+}
+source eco/capture_repair.tcl
+TCL
+
 time_modes() {
   local db=$1 label=$2 pids=()
   for mode in $modes; do
@@ -55,7 +78,7 @@ if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
   input=$out/detail_route.odb
   for mode in $modes; do
     ECO_MODE=$mode ECO_SPEF=$work/pass0.$mode.$mode.spef ECO_INPUT=$input ECO_OUTPUT=$work/pass1.$mode.odb ECO_REPORT=$report \
-      $openroad eco/capture_repair.tcl > "$work/pass1.$mode.log" 2>&1 \
+      $openroad "$work/repair.tcl" > "$work/pass1.$mode.log" 2>&1 \
       || { echo "eco3: $mode repair failed, log $work/pass1.$mode.log" | tee -a "$report"; exit 1; }
     input=$work/pass1.$mode.odb
   done
