@@ -82,8 +82,32 @@ if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
       || { echo "eco3: $mode repair failed, log $work/pass1.$mode.log" | tee -a "$report"; exit 1; }
     input=$work/pass1.$mode.odb
   done
-  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.odb ECO_DRC=$out/reports/eco_drc.rpt eco/route.sh > "$work/pass1.route.log" 2>&1 \
-    || { echo "eco3: route after repair failed, log $work/pass1.route.log" | tee -a "$report"; exit 1; }
+  # The route after repair. On ECO 3's database eco/route.sh's three attempts
+  # each stopped on a new scan flop's SE pin without an access point
+  # (DRT-1231): the nets on scan enable pins lose their wires first
+  # (eco/eco3_unroute_se.tcl), and route.sh's loop runs here with six attempts,
+  # each from that database with the wires of every pin's net that the router
+  # stopped on destroyed as well (eco/route.tcl, ECO_EXTRA_PINS).
+  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.open.odb $openroad eco/eco3_unroute_se.tcl > "$work/pass1.unroute.log" 2>&1 \
+    || { echo "eco3: unroute failed, log $work/pass1.unroute.log" | tee -a "$report"; exit 1; }
+  pins=$work/pass1.pins.txt
+  : > "$pins"
+  routed=0
+  for attempt in 1 2 3 4 5 6; do
+    log=$work/pass1.route$attempt.log
+    if ECO_INPUT=$work/pass1.open.odb ECO_OUTPUT=$work/pass1.odb ECO_DRC=$out/reports/eco_drc.rpt ECO_EXTRA_PINS=$pins \
+      $openroad eco/route.tcl > "$log" 2>&1; then
+      routed=1
+      break
+    fi
+    new=$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' "$log" | sort -u)
+    [ -n "$new" ] || break
+    echo "eco3: route attempt $attempt stopped with DRT-1231 on: $new" | tee -a "$report"
+    printf '%s\n' $new >> "$pins"
+    sort -u -o "$pins" "$pins"
+  done
+  [ $routed -eq 1 ] || { echo "eco3: route after repair failed, log $log" | tee -a "$report"; exit 1; }
+  grep -h "router violations" "$log" | tee -a "$report"
   time_modes "$work/pass1.odb" pass1
   after=$(worst pass1)
   echo "eco3: repaired database worst slack $after ps" | tee -a "$report"
