@@ -171,10 +171,12 @@ eco3-checks: $(ECO3_OUT)/final.odb
 	tail -n 1 $(ECO3_CHECKS)/reset_x.log; \
 	exit $$status
 
+# The release's run gives ECO3_SIGNOFF_FLAGS="--release --record"
+ECO3_SIGNOFF_FLAGS ?=
 eco3-signoff: eco3-views $(ECO3_OUT)/reports/eco_cells.txt
 	@status=0; \
 	python3 eco/eco3_frozen.py $(ECO3_FROZEN_INPUTS) --out $(ECO3_FROZEN) --check || status=1; \
-	signoff run signoff/borneo_djr_eco3.toml --out build/signoff/eco3 || status=1; \
+	signoff run signoff/borneo_djr_eco3.toml $(ECO3_SIGNOFF_FLAGS) --out build/signoff/eco3 || status=1; \
 	$(MAKE) --no-print-directory eco3-checks || status=1; \
 	$(ECO3_CHECK) checks/views/run.sh --views $(ECO3_VIEWS) --modes "$(ECO3_MODES)" --out $(ECO3_CHECKS)/views || status=1; \
 	exit $$status
