@@ -176,6 +176,15 @@ Runs
      - 0 (global route)
      - route unfinished: 206 router violations after 10 passes
      - not measured
+   * - eco3-2
+     - release 1.4's databases as in eco3-0; make eco3 at 8dfeb05 to the route, repair stage at e4a218c
+     - ECO 3 placed and routed clean (release 1.5, not signed off); repair after routing not routed
+     - -3.75 (func SS, extracted, before the repair)
+     - not kept
+     - +6.01 shift and capture FF, +8.76 func FF (extracted, before the repair)
+     - 0 (global route)
+     - 0 router violations after 8 passes; the route after repair stopped on DRT-1231 four times
+     - not measured
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -189,4 +198,4 @@ place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``ro
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
 ``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``,
-``eco3-0.rst``, ``eco3-1.rst``.
+``eco3-0.rst``, ``eco3-1.rst``, ``eco3-2.rst``.
