@@ -42,7 +42,7 @@ $(eval $(call eco3_stamp,placed_cells,$(ECO3_START) $(ECO3_OUT)/placed.odb flow/
 $(eval $(call eco3_stamp,bounds,$(ECO3_OUT)/placed.odb $(ECO3_OUT)/reports/eco_placed_cells.txt flow/setup.tcl eco/bounds.tcl,))
 $(eval $(call eco3_stamp,detail_route,$(ECO3_OUT)/placed.odb flow/setup.tcl eco/route.sh eco/route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
 $(eval $(call eco3_stamp,repair,$(ECO3_OUT)/detail_route.odb $(ECO3_SRC)/constraints/func.sdc $(ECO3_SRC)/constraints/shift.sdc $(ECO3_SRC)/constraints/capture.sdc \
-  flow/setup.tcl flow/eco.tcl eco/capture_repair.tcl eco/eco3_repair.sh eco/eco3_unroute_se.tcl eco/route.sh eco/route.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+  flow/setup.tcl flow/eco.tcl eco/capture_repair.tcl eco/eco3_repair.sh eco/eco3_unroute.tcl eco/route.sh eco/route.tcl,$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
 $(eval $(call eco3_stamp,final,$(ECO3_OUT)/eco.odb $(ECO3_SRC)/constraints/func.sdc flow/setup.tcl flow/final.tcl,$(FILL_CELLS)))
 $(eval $(call eco3_stamp,stream_gds,$(ECO3_OUT)/final.def flow/stream_gds.py,))
 $(eval $(call eco3_stamp,cells,$(ECO3_START) $(ECO3_OUT)/final.odb flow/setup.tcl eco/changes.tcl,))

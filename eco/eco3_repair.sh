@@ -82,13 +82,16 @@ if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
       || { echo "eco3: $mode repair failed, log $work/pass1.$mode.log" | tee -a "$report"; exit 1; }
     input=$work/pass1.$mode.odb
   done
-  # The route after repair. On ECO 3's database eco/route.sh's three attempts
-  # each stopped on a new scan flop's SE pin without an access point
-  # (DRT-1231): the nets on scan enable pins lose their wires first
-  # (eco/eco3_unroute_se.tcl), and route.sh's loop runs here with six attempts,
-  # each from that database with the wires of every pin's net that the router
-  # stopped on destroyed as well (eco/route.tcl, ECO_EXTRA_PINS).
-  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.open.odb $openroad eco/eco3_unroute_se.tcl > "$work/pass1.unroute.log" 2>&1 \
+  # The route after repair. Routed only where the repair changed nets, the
+  # router stopped on a scan flop's pin without an access point (DRT-1231), on
+  # a net that the repair had not changed, in each of eco/route.sh's three
+  # attempts, and again with the nets on scan enable pins unrouted as well
+  # (run eco3-2). The whole-block route before the repair met none. So every
+  # wire is destroyed and the block is routed again from the global-route
+  # guides (eco/eco3_unroute.tcl), with route.sh's loop run here with six
+  # attempts, each from that database with the wires of every pin's net that
+  # the router stopped on destroyed as well (eco/route.tcl, ECO_EXTRA_PINS).
+  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.open.odb $openroad eco/eco3_unroute.tcl > "$work/pass1.unroute.log" 2>&1 \
     || { echo "eco3: unroute failed, log $work/pass1.unroute.log" | tee -a "$report"; exit 1; }
   pins=$work/pass1.pins.txt
   : > "$pins"

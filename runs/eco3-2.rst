@@ -212,9 +212,12 @@ die. The second ``make eco3`` was in its next attempt (with the ``D`` pin's
 net unrouted too) when it was stopped for the landing. Every pin that the
 router stopped on belongs to a scan flop in the page pool's link table or the
 ingress FIFO, on a net that the repair did not change; the whole-block route
-before the repair met none. The next step is the one that the whole-block
-route showed to work: destroy every wire after the repair, keep the guides,
-and route the block again (83 minutes here).
+before the repair met none. The repair stage now takes the way that the whole-block
+route showed to work: every wire is destroyed after the repair, the guides are
+kept, and the block is routed again (83 minutes before the repair). That form
+has not run; a scratch session of ``eco/eco3_unroute.tcl`` on the repaired
+database destroyed the wires of 71,075 nets and left all 71,223 multi-pin nets
+with guides.
 
 What was not done
 -----------------

@@ -52,7 +52,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 ## What is open
 
-- Release 1.5 (ECO 3) is not signed off. `make eco3` is the command that builds it; in run eco3-2 one make run built it from the edit through the whole-block detailed route (0 router violations), and its repair stage, which times the three modes on extracted parasitics and repairs func setup (-3.75 ps at SS) and hold to its 10 ps margin, stopped each time its route met a scan flop's pin without an access point (DRT-1231): three times in `eco/route.sh`, and once more after the 544 nets on scan enable pins were unrouted too, each try 30 to 45 minutes. The next step is to destroy every wire after the repair and route the block again from its guides, as the route before the repair did. Nothing after the route exists for it: no final database, GDS, views, frozen table, sign-off or own checks, so its clock, `scan_clk`, hold-buffer, SLVT and idle-power figures are unmeasured.
+- Release 1.5 (ECO 3) is not signed off. `make eco3` is the command that builds it; in run eco3-2 one make run built it from the edit through the whole-block detailed route (0 router violations), and its repair stage, which times the three modes on extracted parasitics and repairs func setup (-3.75 ps at SS) and hold to its 10 ps margin, stopped each time its route met a scan flop's pin without an access point (DRT-1231): three times in `eco/route.sh`, and once more after the 544 nets on scan enable pins were unrouted too, each try 30 to 45 minutes. The repair stage now destroys every wire after the repair and routes the block again from its guides, as the route before the repair did (`eco/eco3_unroute.tcl`); that form has not run yet (a scratch session showed every multi-pin net of the repaired database with guides and none with wires after it). Nothing after the route exists for it: no final database, GDS, views, frozen table, sign-off or own checks, so its clock, `scan_clk`, hold-buffer, SLVT and idle-power figures are unmeasured.
 - `scan_clk` misses the skew and insertion limits in shift and capture: 112.5 ps and 468.1 ps at SS, and 83.2 ps of skew at TT (`signoff/pending`). At SS every domain's registers are over 350 ps from the `scan_clk` port, and the `pclk` leg is about 50 ps later than the others. The clock tree stage's timing repair, which sees `scan_clk` as a data input in functional mode, buffered the balanced trunk again after the legs were padded, and nothing timed `scan_clk` after that. The clock trees are kept by every ECO, so only a new clock tree can mend it.
 - `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it, and `eco/eco3_repair.sh` repeats the slack parser of `flow/eco.sh` for three modes and the retry loop of `eco/route.sh` (with six attempts in place of three). `eco/route.sh` names its logs `eco1_route_attempt*.log` for every ECO, and a second route in the same ECO folder overwrites the first one's logs. `eco/eco3_place.tcl` repeats the legalization with unchanged cells locked of both edit scripts and the scene set-up of `flow/eco.tcl`. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
 
