@@ -208,8 +208,9 @@ The route of those changes never finished:
      - ``link_q[33][3]_reg/D``, in pass 2 (11,029 and 1,110)
 
 Each try took 30 to 45 minutes, most of it in passes 0 to 2 over the whole
-die. The second ``make eco3`` was in its next attempt (with the ``D`` pin's
-net unrouted too) when it was stopped for the landing. Every pin that the
+die. The second ``make eco3`` was stopped in its next attempt (with the ``D``
+pin's net unrouted too), in its first pass, once the stage had been changed as
+below. Every pin that the
 router stopped on belongs to a scan flop in the page pool's link table or the
 ingress FIFO, on a net that the repair did not change; the whole-block route
 before the repair met none. The repair stage now takes the way that the whole-block
