@@ -6,7 +6,7 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 The block handed over is release 1.4. It has SIGNOFF PASS from the sign-off command in three modes, `func`, `shift` and `capture`, but it is **not signed off**: the own clock-tree check misses the `scan_clk` limits in shift and capture (targets table, `signoff/pending`). In a clean checkout with an empty build folder, make built release 1.1, ECO 1 and ECO 2 (1 h 59 min, byte for byte the databases of run release-1.3), and `make signoff NUM_THREADS=12` then wrote the views of all three, gave SIGNOFF PASS on ECO 2's configuration (30 checks), passed the views check and exited 0 after 1 h 22 min (run release-1.4, `runs/release-1.4.rst`); `--release` on ECO 2's configuration then passed on the same build.
 
-- **Release 1.5** (ECO 3 on release 1.4's database) is placed and routed but not signed off. It repairs five faults of release 1.4 (late copies of a lagging path relocked a drained stream and left `m_pkt` twice; complete slots stopped being due after 2,048 units of output stall; a counter read that met its domain's reset returned 0 without `pslverr`; the FIFO read pointers were bounded to a MAC period instead of a core period; `scan_clk` was never measured). Its RTL, bench and constraint changes are patches in `eco/` (`eco/eco3_*.patch`), and the specification, interface and integration notes describe the repaired design. On the patched RTL the bench, coverage and mutants pass (4.5045 G coefficients/s, latency 5 cycles) and the four-state reset simulation passes (run eco3-1, `runs/eco3-1.rst`); the three new bench cases fail on release 1.4's RTL (run eco3-0). In run eco3-2 (`runs/eco3-2.rst`) `make eco3` placed the 3,661 copied gates by a global placement of their own, repaired setup before routing to -4.60 ps on global-route parasitics, and routed the whole block with no router violation after eight passes (83 min); on extracted parasitics func setup read -3.75 ps at SS and hold +6.01 ps at FF (shift and capture). The repair after routing met the margins on its own estimate, but every route of its changes stopped on a scan flop's pin without an access point (DRT-1231), so there is no repaired database, no views and no sign-off, and release 1.4, which has these faults, remains the release handed over.
+- **Release 1.5** (ECO 3 on release 1.4's database) is placed and routed but not signed off. It repairs five faults of release 1.4 (late copies of a lagging path relocked a drained stream and left `m_pkt` twice; complete slots stopped being due after 2,048 units of output stall; a counter read that met its domain's reset returned 0 without `pslverr`; the FIFO read pointers were bounded to a MAC period instead of a core period; `scan_clk` was never measured). Its RTL, bench and constraint changes are patches in `eco/` (`eco/eco3_*.patch`), and the specification, interface and integration notes describe the repaired design. On the patched RTL the bench, coverage and mutants pass (4.5045 G coefficients/s, latency 5 cycles) and the four-state reset simulation passes (run eco3-1, `runs/eco3-1.rst`); the three new bench cases fail on release 1.4's RTL (run eco3-0). In run eco3-2 (`runs/eco3-2.rst`) `make eco3` placed the 3,661 copied gates by a global placement of their own, repaired setup before routing to -4.60 ps on global-route parasitics, and routed the whole block with no router violation after eight passes (83 min); on extracted parasitics func setup read -3.75 ps at SS and hold +6.01 ps at FF (shift and capture). The repair after routing has not been routed (What is open), so there is no repaired database, no views and no sign-off, and release 1.4, which has these faults, remains the release handed over.
 - **Release 1.4** is commit 5d02586: release 1.3's database with views and reports that time every register in shift. The kit's clock gate Liberty makes OpenSTA disable the rising `CLK` to `GCLK` arc of a gate whose `SE` is held at 1, so release 1.3's shift models had no arc on 363 of the 573 ports that registers launch or capture, and the hold-buffer report read no slack through 6,060 of 6,126 delay cells in shift. The views and every own timing session now read a run-time copy of the kit's SEQ Liberty without that condition, as sign-off's timer does. The shift models have arcs on all 573 (874 arcs, equal to the capture models'), the views check fails when a port that a register launches or captures lacks its arc, and the hold-buffer report gives each delay cell's slack through it and without it in every mode and corner. The RTL, flow, ECO scripts, database and ID (`32'h444A_5202`) are release 1.3's, and so is every sign-off figure.
 - **Release 1.3** is commit b55baa9, release 1.2 with ECO 2 (its build inputs are those of 850eb0f, from which run release-1.3 was cloned; the checkout took b55baa9's recorded figures before the sign-off step). Capture (`test_mode` 1, `scan_en` 0) is a third mode with its own constraints (`constraints/capture.sdc`), timed at SS, TT and FF. Release 1.2 met capture with no miss, but with the thin margin of shift: hold +2.256 ps at FF on the FIFO word paths between the MAC and core trees. ECO 2 adds 117 `HB1xp67` delay cells on the 73 endpoints below 10 ps and routes them incrementally, with placement and clock tree kept (sign-off's frozen check: 0 moved, 117 added, 293 nets rerouted). Hold in shift and capture at FF is now +9.735 ps. The RTL, the function and the ID (`32'h444A_5202`) are release 1.2's. The Liberty models come for the three modes at each corner (`make eco2-views`). New own checks: the capture simulation, which compares every flop's captured value with the RTL's next state, and the timing of `scan_en` as a tester input.
 - **Release 1.2** is commit b7aea1d: release 1.1 with ECO 1 (`scan_out` gated by `test_mode`, ID `32'h444A_5202`), signed off by `signoff/borneo_djr_eco1.toml` with SIGNOFF PASS and `--release` (30 checks, run release-1.2, `runs/release-1.2.rst`). Its models from b7aea1d on are written without the constraints' input driving cell; earlier ones count that driver into every arc.
@@ -54,7 +54,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 
 - Release 1.5 (ECO 3) is not signed off. `make eco3` is the command that builds it; in run eco3-2 one make run built it from the edit through the whole-block detailed route (0 router violations), and its repair stage, which times the three modes on extracted parasitics and repairs func setup (-3.75 ps at SS) and hold to its 10 ps margin, stopped each time its route met a scan flop's pin without an access point (DRT-1231): three times in `eco/route.sh`, and once more after the 544 nets on scan enable pins were unrouted too, each try 30 to 45 minutes. The repair stage now destroys every wire after the repair and routes the block again from its guides, as the route before the repair did (`eco/eco3_unroute.tcl`); that form has not run yet (a scratch session showed every multi-pin net of the repaired database with guides and none with wires after it). Nothing after the route exists for it: no final database, GDS, views, frozen table, sign-off or own checks, so its clock, `scan_clk`, hold-buffer, SLVT and idle-power figures are unmeasured.
 - `scan_clk` misses the skew and insertion limits in shift and capture: 112.5 ps and 468.1 ps at SS, and 83.2 ps of skew at TT (`signoff/pending`). At SS every domain's registers are over 350 ps from the `scan_clk` port, and the `pclk` leg is about 50 ps later than the others. The clock tree stage's timing repair, which sees `scan_clk` as a data input in functional mode, buffered the balanced trunk again after the legs were padded, and nothing timed `scan_clk` after that. The clock trees are kept by every ECO, so only a new clock tree can mend it.
-- `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it, and `eco/eco3_repair.sh` repeats the slack parser of `flow/eco.sh` for three modes and the retry loop of `eco/route.sh` (with six attempts in place of three). `eco/route.sh` names its logs `eco1_route_attempt*.log` for every ECO, and a second route in the same ECO folder overwrites the first one's logs. `eco/eco3_place.tcl` repeats the legalization with unchanged cells locked of both edit scripts and the scene set-up of `flow/eco.tcl`. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
+- `eco/eco3_edit.tcl` repeats the cone copy, dead-logic sweep and reroute steps of `eco/edit.tcl`, which stays as ECO 1 ran it, and `eco/eco3_repair.sh` repeats the slack parser of `flow/eco.sh` for three modes and the retry loop of `eco/route.sh` (with six attempts in place of three). `eco/route.sh` names its logs `eco1_route_attempt*.log` for every ECO, and a second route in the same ECO folder overwrites the first one's logs. `eco/eco3_place.tcl` repeats the legalization with unchanged cells locked of both edit scripts and the scene set-up of `flow/eco.tcl`, and `eco/eco3_unroute.tcl` its loop that destroys every wire. The formal attempt in `tests/busy_wake` asserts that no slot state is 3, which holds for release 1.4's RTL only; ECO 3 uses state 3 for a due slot.
 
 - The shift Liberty models of releases 1.0 to 1.3 leave out the registers behind clock gates (above); only release 1.4's models are fit for shift timing at the chip. A chip that reads the kit's ICG cells in its own OpenSTA session with `scan_en` held at 1 meets the same fault (integration notes, Models by mode). The views check does not judge inputs whose paths all end under `set_max_delay` (the resets in `func`).
 - The hold-buffer report's slack without a cell is the slack through it less the cell's own delay: the wire and driver load that change when the cell is taken out are not timed.
