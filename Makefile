@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 NUM_THREADS ?= 6
 SIGNOFF     := signoff run signoff/borneo_djr.toml
 
-.PHONY: all test bench reset-x early signoff release-signoff own-checks model-test clean
+.PHONY: all test bench reset-x early check-floorplan signoff release-signoff own-checks model-test clean
 
 all: place
 
@@ -13,22 +13,28 @@ include flow/views.mk
 include eco/eco1.mk
 include eco/eco2.mk
 include eco/eco3.mk
+include flow/release15.mk
 include model/model.mk
 
 # CHECKS RUN ON EVERY LANDING
-test: model-test bench reset-x place early check-floorplan
+# On release 1.5's sources: the RTL and bench with their patches, the repaired
+# constraints, and the release flow on them to detailed placement
+test: model-test bench reset-x release15-place early check-floorplan
 
 model-test:
 	python3 -m pytest -q tests/model
 
-bench:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
+bench: $(ECO3_SRC)/design.json
+	$(R15_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
-reset-x:
-	tests/reset_x/run.sh
+reset-x: $(ECO3_SRC)/design.json
+	tests/reset_x/run.sh $$(for file in $(ECO3_SRC)/rtl/*.sv; do echo --replace $$file; done)
 
-early: place
-	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/early
+early: release15-place
+	$(R15_SIGNOFF) --early $(R15_OUT)/detail_place.odb --out build/signoff/early
+
+check-floorplan: release15-place
+	$(R15_MAKE) release-check-floorplan
 
 # OWN CHECKS
 # Targets that the sign-off command does not measure, on the final database.

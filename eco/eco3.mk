@@ -55,7 +55,7 @@ $(ECO3_SRC)/design.json: $(ECO3_OUT)/sources.stamp
 	patch --quiet --batch --forward -p1 -d $(ECO3_SRC) < $(ECO3_SDC_PATCH)
 	rm -rf $(ECO3_TREE)
 	mkdir -p $(ECO3_TREE)
-	for name in flow checks eco tests tb design.json; do ln -s $(CURDIR)/$$name $(ECO3_TREE)/$$name; done
+	for name in flow checks eco model tests tb design.json; do ln -s $(CURDIR)/$$name $(ECO3_TREE)/$$name; done
 	ln -s ../src/constraints $(ECO3_TREE)/constraints
 	ln -s $(CURDIR)/build $(ECO3_TREE)/build
 
@@ -155,18 +155,20 @@ eco3-frozen: $(ECO3_OUT)/reports/eco_cells.txt $(ECO3_OUT)/reports/eco_bounds.tx
 ECO3_CHECKS  := build/checks/eco3
 ECO3_SPEF    := $(ECO3_CHECKS)/clock_tree/extracted.spef
 ECO3_CHECK   := env -C $(ECO3_TREE)
+ECO3_CHECK_DB := $(ECO3_OUT)/final.odb
+ECO3_CHECK_FLOORPLAN := $(FLOW_OUT)/floorplan.odb
 
-eco3-checks: $(ECO3_OUT)/final.odb
+eco3-checks: $(ECO3_CHECK_DB)
 	@status=0; \
-	$(ECO3_CHECK) checks/clock_tree/run.sh --db $(ECO3_OUT)/final.odb --out $(ECO3_CHECKS)/clock_tree || status=1; \
-	$(ECO3_CHECK) checks/hold_buffers/run.sh --db $(ECO3_OUT)/final.odb --spef $(ECO3_SPEF) --modes "$(ECO3_MODES)" --out $(ECO3_CHECKS)/hold_buffers || status=1; \
-	$(ECO3_CHECK) checks/idle_power/run.sh --db $(ECO3_OUT)/final.odb --spef $(ECO3_SPEF) --design $(ECO3_SRC)/design.json --bench $(ECO3_SRC)/tb/borneo_djr_tb.sv --out $(ECO3_CHECKS)/idle_power || status=1; \
-	$(ECO3_CHECK) checks/scan_shift/run.sh --db $(ECO3_OUT)/final.odb --functional-cycles $(ECO1_FUNCTIONAL_CYCLES) --out $(ECO3_CHECKS)/scan_shift || status=1; \
-	$(ECO3_CHECK) checks/scan_capture/run.sh --db $(ECO3_OUT)/final.odb --rtl-files $(ECO3_SRC)/rtl_files.txt --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO3_CHECKS)/scan_capture || status=1; \
-	$(ECO3_CHECK) checks/scan_enable/run.sh --db $(ECO3_OUT)/final.odb --spef $(ECO3_SPEF) --out $(ECO3_CHECKS)/scan_enable || status=1; \
-	$(ECO3_CHECK) checks/slvt_share/run.sh --db $(ECO3_OUT)/final.odb --out $(ECO3_CHECKS)/slvt_share || status=1; \
-	$(ECO3_CHECK) checks/utilization/run.sh --db $(ECO3_OUT)/final.odb --floorplan $(FLOW_OUT)/floorplan.odb --out $(ECO3_CHECKS)/utilization || status=1; \
-	$(ECO3_CHECK) checks/gray_bounds/run.sh --db $(ECO3_OUT)/final.odb --spef $(ECO3_SPEF) --out $(ECO3_CHECKS)/gray_bounds || status=1; \
+	$(ECO3_CHECK) checks/clock_tree/run.sh --db $(ECO3_CHECK_DB) --out $(ECO3_CHECKS)/clock_tree || status=1; \
+	$(ECO3_CHECK) checks/hold_buffers/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --modes "$(ECO3_MODES)" --out $(ECO3_CHECKS)/hold_buffers || status=1; \
+	$(ECO3_CHECK) checks/idle_power/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --design $(ECO3_SRC)/design.json --bench $(ECO3_SRC)/tb/borneo_djr_tb.sv --out $(ECO3_CHECKS)/idle_power || status=1; \
+	$(ECO3_CHECK) checks/scan_shift/run.sh --db $(ECO3_CHECK_DB) --functional-cycles $(ECO1_FUNCTIONAL_CYCLES) --out $(ECO3_CHECKS)/scan_shift || status=1; \
+	$(ECO3_CHECK) checks/scan_capture/run.sh --db $(ECO3_CHECK_DB) --rtl-files $(ECO3_SRC)/rtl_files.txt --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO3_CHECKS)/scan_capture || status=1; \
+	$(ECO3_CHECK) checks/scan_enable/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --out $(ECO3_CHECKS)/scan_enable || status=1; \
+	$(ECO3_CHECK) checks/slvt_share/run.sh --db $(ECO3_CHECK_DB) --out $(ECO3_CHECKS)/slvt_share || status=1; \
+	$(ECO3_CHECK) checks/utilization/run.sh --db $(ECO3_CHECK_DB) --floorplan $(ECO3_CHECK_FLOORPLAN) --out $(ECO3_CHECKS)/utilization || status=1; \
+	$(ECO3_CHECK) checks/gray_bounds/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --out $(ECO3_CHECKS)/gray_bounds || status=1; \
 	tests/reset_x/run.sh $$(for file in $(ECO3_SRC)/rtl/*.sv; do echo --replace $$file; done) > $(ECO3_CHECKS)/reset_x.log 2>&1 || status=1; \
 	tail -n 1 $(ECO3_CHECKS)/reset_x.log; \
 	exit $$status

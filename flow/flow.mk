@@ -72,7 +72,7 @@ FLOW_SDC   := constraints/func.sdc
 PLACED_ODB := $(FLOW_OUT)/detail_place.odb
 OPENROAD   := openroad -no_init -no_splash -threads $(NUM_THREADS) -exit
 
-.PHONY: synth floorplan pdn scan global_place chains detail_place place check-floorplan flow-image flow-congestion FORCE
+.PHONY: synth floorplan pdn scan global_place chains detail_place place release-check-floorplan flow-image flow-congestion FORCE
 .DELETE_ON_ERROR:
 
 synth:        $(FLOW_OUT)/synth.v
@@ -140,7 +140,7 @@ $(FLOW_OUT)/detail_place.odb: $(FLOW_OUT)/detail_place.stamp
 	$(call run_stage,detail_place,$(OPENROAD) flow/detail_place.tcl)
 
 # CHECKS AND PICTURE
-check-floorplan: $(PLACED_ODB)
+release-check-floorplan: $(PLACED_ODB)
 	PLACED_ODB=$(PLACED_ODB) $(OPENROAD) flow/check_floorplan.tcl
 
 flow-image: $(FLOW_OUT)/detail_place.png $(FLOW_OUT)/final.png
@@ -176,13 +176,18 @@ final:        $(FLOW_OUT)/final.gds
 SHIFT_SDC  := constraints/shift.sdc
 PYTHON_EXE ?= python3
 
+# The timing repair after routing, its scripts and its own settings
+ECO_STAGE          ?= flow/eco.sh
+ECO_STAGE_FILES    ?= flow/eco.sh flow/eco.tcl flow/eco_route.tcl
+ECO_STAGE_SETTINGS ?=
+
 $(eval $(call stage_stamp,cts,$(PLACED_ODB) flow/setup.tcl flow/cts.tcl $(FLOW_SDC),$(CTS_VT) $(CTS_BUFFER) $(CTS_ROOT_MUX) $(CTS_BRANCH_BUFFER) $(CTS_ROOT_GATE) $(CTS_GATE_SINKS) $(CTS_GATE_SPAN) $(CTS_CLUSTER_BUFFER) $(CTS_LEAF_PAD) $(CTS_LEAF_WINDOW_PS) $(CTS_LEAF_ROUNDS) $(CTS_MACRO_BUFFER) $(CTS_PAD_BUFFER) $(CTS_PAD_STEP_PS) $(CTS_BUFFER_DISTANCE)))
 $(eval $(call stage_stamp,cts_shift,$(FLOW_OUT)/cts.odb flow/setup.tcl flow/cts_shift.tcl $(SHIFT_SDC),$(SCAN_PAD_BUFFER) $(SHIFT_HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,cts_repair,$(FLOW_OUT)/cts_shift.odb flow/setup.tcl flow/cts_repair.tcl $(FLOW_SDC),$(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,global_route,$(FLOW_OUT)/cts_repair.odb flow/setup.tcl flow/global_route.tcl $(FLOW_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,global_route_shift,$(FLOW_OUT)/global_route.odb flow/setup.tcl flow/global_route_shift.tcl $(SHIFT_SDC),$(ROUTE_ADJUSTMENT) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(HOLD_MARGIN_PS) $(SLEW_MARGIN_PCT)))
 $(eval $(call stage_stamp,detail_route,$(FLOW_OUT)/global_route_shift.odb flow/setup.tcl flow/detail_route.tcl,$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)))
-$(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl flow/eco.sh flow/eco.tcl flow/eco_route.tcl $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)))
+$(eval $(call stage_stamp,eco,$(FLOW_OUT)/detail_route.odb flow/setup.tcl $(ECO_STAGE_FILES) $(FLOW_SDC) $(SHIFT_SDC),$(SETUP_MARGIN_PS) $(SLEW_MARGIN_PCT) $(ECO_HOLD_MARGIN_PS) $(ECO_PASSES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ROUTE_ADJUSTMENT)$(ECO_STAGE_SETTINGS)))
 $(eval $(call stage_stamp,final,$(FLOW_OUT)/eco.odb flow/setup.tcl flow/final.tcl $(FLOW_SDC),$(FILL_CELLS)))
 
 $(FLOW_OUT)/cts.odb: $(FLOW_OUT)/cts.stamp
@@ -204,7 +209,7 @@ $(FLOW_OUT)/detail_route.odb: $(FLOW_OUT)/detail_route.stamp
 	$(call run_stage,detail_route,$(OPENROAD) flow/detail_route.tcl)
 
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/eco.stamp
-	$(call run_stage,eco,flow/eco.sh)
+	$(call run_stage,eco,$(ECO_STAGE))
 
 # The final stage writes the database, DEF and netlist, then streams the GDS.
 $(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.stamp
