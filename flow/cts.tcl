@@ -434,8 +434,7 @@ utl::info FLW 43 "[dict size $port_registers] port registers"
 
 proc branch_mean {net_name} {
   set arrivals [sink_arrivals $net_name]
-  set root [[[[ord::get_db_block] findNet $net_name] getFirstOutput] getInst]
-  if {[string match ICG* [[$root getMaster] getName]]} {
+  if {$net_name in $::gated_branches} {
     return [mean [dict values $arrivals]]
   }
   set ports {}
@@ -450,10 +449,18 @@ proc branch_mean {net_name} {
   return [mean $ports]
 }
 
+# A gated branch is known by its root gate before padding: a pad inserted at
+# the root takes over the branch net's driver, so the gate is no longer the
+# net's driver in the next round.
 set core_branches {}
+set gated_branches {}
 foreach iterm [$mux_net getITerms] {
   if {[$iterm isInputSignal]} {
-    lappend core_branches [[[[$iterm getInst] getFirstOutput] getNet] getName]
+    set net_name [[[[$iterm getInst] getFirstOutput] getNet] getName]
+    lappend core_branches $net_name
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gated_branches $net_name
+    }
   }
 }
 set pad_master [$db findMaster $::env(CTS_PAD_BUFFER)]
