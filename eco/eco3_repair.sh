@@ -91,15 +91,8 @@ if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
   # guides (eco/eco3_unroute.tcl), with route.sh's loop run here with six
   # attempts, each from that database with the wires of every pin's net that
   # the router stopped on destroyed as well (eco/route.tcl, ECO_EXTRA_PINS).
-  # On a database that the release flow placed and routed (release 1.5,
-  # ECO_REROUTE=changed), only the nets that the repair changed are routed, as
-  # in ECO 2.
-  if [ "${ECO_REROUTE:-all}" = changed ]; then
-    cp "$input" "$work/pass1.open.odb"
-  else
-    ECO_INPUT=$input ECO_OUTPUT=$work/pass1.open.odb $openroad eco/eco3_unroute.tcl > "$work/pass1.unroute.log" 2>&1 \
-      || { echo "eco3: unroute failed, log $work/pass1.unroute.log" | tee -a "$report"; exit 1; }
-  fi
+  ECO_INPUT=$input ECO_OUTPUT=$work/pass1.open.odb $openroad eco/eco3_unroute.tcl > "$work/pass1.unroute.log" 2>&1 \
+    || { echo "eco3: unroute failed, log $work/pass1.unroute.log" | tee -a "$report"; exit 1; }
   pins=$work/pass1.pins.txt
   : > "$pins"
   routed=0

@@ -3,17 +3,20 @@
 # patches, and the constraints with ECO 3's. The flow runs in ECO 3's tree of
 # links, whose constraints folder is the patched copy, so that its scripts
 # read the repaired SDC unchanged. The repair after routing is ECO 3's, in
-# func, shift and capture, with the hold margin and delay cell of ECO 2, and
-# it routes only the nets that it changed.
+# func, shift and capture, with the hold margin and delay cell of ECO 2.
+# Routed only where the repair changed nets, the router stopped on pins
+# without an access point (DRT-1231) on nets that the repair had not touched,
+# twice in a row, so every wire is destroyed after the repair and the whole
+# block is routed again from its guides.
 R15_OUT    := build/release15
 R15_MODES  := func shift capture
 R15_CHECKS := build/checks/release15
-R15_REPAIR := env ECO_REROUTE=changed ECO_HOLD_MARGIN_PS=$(ECO3_HOLD_MARGIN_PS) ECO2_HOLD_CELLS='$(ECO3_HOLD_CELLS)' eco/eco3_repair.sh
+R15_REPAIR := env ECO_HOLD_MARGIN_PS=$(ECO3_HOLD_MARGIN_PS) ECO2_HOLD_CELLS='$(ECO3_HOLD_CELLS)' eco/eco3_repair.sh
 R15_SIGNOFF := signoff run signoff/borneo_djr_release15.toml
 R15_MAKE   := $(MAKE) --no-print-directory -C $(ECO3_TREE) -f $(CURDIR)/Makefile FLOW_OUT=$(R15_OUT) \
   RTL_FILES="$$(cat $(ECO3_SRC)/rtl_files.txt)" \
-  ECO_STAGE="$(R15_REPAIR)" ECO_STAGE_SETTINGS=" changed $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS)" \
-  ECO_STAGE_FILES="eco/eco3_repair.sh flow/eco.tcl eco/capture_repair.tcl eco/route.tcl constraints/capture.sdc" \
+  ECO_STAGE="$(R15_REPAIR)" ECO_STAGE_SETTINGS=" $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS)" \
+  ECO_STAGE_FILES="eco/eco3_repair.sh flow/eco.tcl eco/capture_repair.tcl eco/eco3_unroute.tcl eco/route.tcl constraints/capture.sdc" \
   VIEW_MODES="$(R15_MODES)"
 
 .PHONY: release15 release15-place release15-views release15-checks release15-signoff release15-image
