@@ -4,7 +4,7 @@ SHELL       := /bin/bash
 NUM_THREADS ?= 6
 SIGNOFF     := signoff run signoff/borneo_djr.toml
 
-.PHONY: all test bench reset-x early check-floorplan signoff release-signoff own-checks model-test clean
+.PHONY: all test bench reset-x early check-floorplan signoff release14-signoff release-signoff own-checks model-test clean
 
 all: place
 
@@ -53,13 +53,14 @@ own-checks: $(CHECK_DB)
 	exit $$status
 
 # FULL SIGN-OFF
-# The release flow to GDS and its views, ECO 1 on the released database and
-# ECO 2 on ECO 1's, each with its views. The sign-off is release 1.4's: the
-# command, the own checks with the capture simulation, and the views check,
-# all run before the target reports a failure. Release 1.1 and ECO 1 keep
-# targets of their own, and ECO 3 (release 1.5) has its own until it is laid
-# out.
-signoff: views eco1-views eco2-views
+# Release 1.5: the release flow on the repaired sources to GDS and its views,
+# then the sign-off command on its configuration, the own checks and the views
+# check, all run before the target reports a failure. Release 1.4 (the release
+# flow on the frozen sources with ECO 1 and ECO 2) and release 1.1 keep targets
+# of their own.
+signoff: release15-signoff
+
+release14-signoff: views eco1-views eco2-views
 	@$(MAKE) --no-print-directory eco2-signoff
 
 release-signoff: views
@@ -70,4 +71,4 @@ release-signoff: views
 	exit $$status
 
 clean:
-	rm -rf build/flow build/eco1 build/eco2 build/eco3 build/signoff build/model build/checks
+	rm -rf build/flow build/eco1 build/eco2 build/eco3 build/release15 build/signoff build/model build/checks

@@ -173,7 +173,8 @@ eco3-checks: $(ECO3_CHECK_DB)
 	tail -n 1 $(ECO3_CHECKS)/reset_x.log; \
 	exit $$status
 
-# The release's run gives ECO3_SIGNOFF_FLAGS="--release --record"
+# The release's runs give ECO3_SIGNOFF_FLAGS=--record, then --release in a
+# run of its own, which compares the figures with the record
 ECO3_SIGNOFF_FLAGS ?=
 eco3-signoff: eco3-views $(ECO3_OUT)/reports/eco_cells.txt
 	@status=0; \

@@ -69,13 +69,16 @@ print(min(values))
 PY
 }
 
-time_modes "$out/detail_route.odb" pass0
+# The routed database, or the one that ECO_REPAIR_INPUT names (release 1.5's
+# with the scan output gates)
+start=${ECO_REPAIR_INPUT:-$out/detail_route.odb}
+time_modes "$start" pass0
 before=$(worst pass0)
 echo "eco3: routed database worst slack $before ps" | tee -a "$report"
-current=$out/detail_route.odb
+current=$start
 
 if python3 -c "import sys; sys.exit(0 if float('$before') < 0 else 1)"; then
-  input=$out/detail_route.odb
+  input=$start
   for mode in $modes; do
     ECO_MODE=$mode ECO_SPEF=$work/pass0.$mode.$mode.spef ECO_INPUT=$input ECO_OUTPUT=$work/pass1.$mode.odb ECO_REPORT=$report \
       $openroad "$work/repair.tcl" > "$work/pass1.$mode.log" 2>&1 \

@@ -8,7 +8,7 @@ VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(
 
 .PHONY: views
 
-views: $(VIEWS_OUT)/borneo_djr.lef $(VIEW_LIBS) $(VIEWS_OUT)/borneo_djr.gds $(VIEWS_OUT)/func.sdc $(VIEWS_OUT)/shift.sdc
+views: $(VIEWS_OUT)/borneo_djr.lef $(VIEW_LIBS) $(VIEWS_OUT)/borneo_djr.gds $(foreach mode,$(VIEW_MODES),$(VIEWS_OUT)/$(mode).sdc)
 
 $(eval $(call stage_stamp,abstract,$(FLOW_OUT)/final.odb flow/abstract.tcl,))
 $(VIEWS_OUT)/borneo_djr.lef: $(FLOW_OUT)/abstract.stamp
