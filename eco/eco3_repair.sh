@@ -70,7 +70,7 @@ PY
 }
 
 # The routed database, or the one that ECO_REPAIR_INPUT names (release 1.5's
-# with the scan output gates)
+# with its patches)
 start=${ECO_REPAIR_INPUT:-$out/detail_route.odb}
 time_modes "$start" pass0
 before=$(worst pass0)

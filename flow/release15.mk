@@ -8,17 +8,19 @@
 # without an access point (DRT-1231) on nets that the repair had not touched,
 # twice in a row, so every wire is destroyed after the repair and the whole
 # block is routed again from its guides. ECO 1's scan output gates, which the
-# release flow's chain stage does not make, are added to the routed database
-# ahead of the repair (eco/scan_out_gate.tcl).
+# release flow's chain stage does not make, and buffers for clock sinks far
+# from their leaf driver are added to the routed database ahead of the repair
+# (eco/release15_patch.tcl).
 R15_OUT    := build/release15
+CLOCK_SINK_REACH ?= 80
 R15_MODES  := func shift capture
 R15_CHECKS := build/checks/release15
-R15_REPAIR := env ECO_REPAIR_INPUT=$(R15_OUT)/gated.odb ECO_HOLD_MARGIN_PS=$(ECO3_HOLD_MARGIN_PS) ECO2_HOLD_CELLS='$(ECO3_HOLD_CELLS)' eco/eco3_repair.sh
+R15_REPAIR := env ECO_REPAIR_INPUT=$(R15_OUT)/patched.odb ECO_HOLD_MARGIN_PS=$(ECO3_HOLD_MARGIN_PS) ECO2_HOLD_CELLS='$(ECO3_HOLD_CELLS)' eco/eco3_repair.sh
 R15_SIGNOFF := signoff run signoff/borneo_djr_release15.toml
 R15_MAKE   := $(MAKE) --no-print-directory -C $(ECO3_TREE) -f $(CURDIR)/Makefile FLOW_OUT=$(R15_OUT) \
   RTL_FILES="$$(cat $(ECO3_SRC)/rtl_files.txt)" \
   ECO_STAGE="$(R15_REPAIR)" ECO_STAGE_SETTINGS=" $(ECO3_HOLD_MARGIN_PS) $(ECO3_HOLD_CELLS)" \
-  ECO_STAGE_FILES="$(R15_OUT)/gated.odb eco/eco3_repair.sh flow/eco.tcl eco/capture_repair.tcl eco/eco3_unroute.tcl eco/route.tcl constraints/capture.sdc" \
+  ECO_STAGE_FILES="$(R15_OUT)/patched.odb eco/eco3_repair.sh flow/eco.tcl eco/capture_repair.tcl eco/eco3_unroute.tcl eco/route.tcl constraints/capture.sdc" \
   VIEW_MODES="$(R15_MODES)"
 
 .PHONY: release15 release15-place release15-views release15-checks release15-signoff release15-image
@@ -26,14 +28,14 @@ R15_MAKE   := $(MAKE) --no-print-directory -C $(ECO3_TREE) -f $(CURDIR)/Makefile
 release15: $(ECO3_SRC)/design.json
 	$(R15_MAKE) $(R15_OUT)/final.gds
 
-# SCAN OUTPUT GATES
+# PATCHES ON THE ROUTED DATABASE
 # Made by the flow's make in ECO 3's tree, as an input of the repair stage
-$(R15_OUT)/gate.stamp: $(R15_OUT)/detail_route.odb flow/setup.tcl eco/scan_out_gate.tcl FORCE
-	@{ sha256sum $(R15_OUT)/detail_route.odb flow/setup.tcl eco/scan_out_gate.tcl; echo '$(ECO_SCAN_GATE) $(SCAN_CHAINS)'; } > $@.new
+$(R15_OUT)/patch.stamp: $(R15_OUT)/detail_route.odb flow/setup.tcl eco/release15_patch.tcl FORCE
+	@{ sha256sum $(R15_OUT)/detail_route.odb flow/setup.tcl eco/release15_patch.tcl; echo '$(ECO_SCAN_GATE) $(SCAN_CHAINS) $(CTS_BUFFER) $(CLOCK_SINK_REACH)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(R15_OUT)/gated.odb: $(R15_OUT)/gate.stamp
-	$(call run_stage,scan_out_gate,env ECO_INPUT=$(R15_OUT)/detail_route.odb ECO_OUTPUT=$@ $(OPENROAD) eco/scan_out_gate.tcl)
+$(R15_OUT)/patched.odb: $(R15_OUT)/patch.stamp
+	$(call run_stage,release15_patch,env CLOCK_SINK_REACH=$(CLOCK_SINK_REACH) ECO_INPUT=$(R15_OUT)/detail_route.odb ECO_OUTPUT=$@ $(OPENROAD) eco/release15_patch.tcl)
 
 release15-place: $(ECO3_SRC)/design.json
 	$(R15_MAKE) $(R15_OUT)/detail_place.odb

@@ -1,8 +1,10 @@
-# ECO 1's scan output gates on a routed database from the release flow, whose
-# scan chain stage drives each scan_out port buffer from the chain's last flop.
-# The gates are placed and legalized with every other cell locked, and get
-# global-route guides. Their nets have no wires: the route after the repair
-# that follows routes them with the rest of the block.
+# Two patches on release 1.5's routed database, ahead of its repair after
+# routing: ECO 1's scan output gates, which the release flow's chain stage does
+# not make (it drives each scan_out port buffer from the chain's last flop),
+# and a buffer beside each group of clock sinks that the tree builder left far
+# from their leaf driver. New cells are legalized with every other cell locked
+# and get global-route guides. Their nets have no wires: the route after the
+# repair routes them with the rest of the block.
 source flow/setup.tcl
 read_db $::env(ECO_INPUT)
 read_libraries
@@ -72,6 +74,64 @@ if {[$test_mode getWire] ne "NULL"} {
   odb::dbWire_destroy [$test_mode getWire]
 }
 utl::info FLW 803 "$gated scan output gates"
+
+# FAR CLOCK SINKS
+# One leaf of the always-on core tree drove nine registers about 100 um from
+# its buffer, and sign-off read 101.8 ps of clock slew at TT on them against
+# 60 ps. On a clock net whose farthest register or gate clock pin is more than
+# CLOCK_SINK_REACH um from the driver, the sinks beyond half that distance get
+# a tree buffer of their own at their centroid.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {$::env(CLOCK_SINK_REACH) * $dbu}]
+set far_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far {}
+  set farthest 0
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > $reach / 2} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  if {$farthest <= $reach} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach entry $far {
+    lassign $entry iterm x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins [get_pins [get_full_name [sta::find_instance [[$iterm getInst] getName]]]/CLK]
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set name clkbuf_far_[incr far_buffers]
+  insert_buffer -net [$net getName] -load_pins $pins -buffer_cell $::env(CTS_BUFFER) -buffer_name $name \
+    -location [list [expr {double($sum_x) / [llength $far] / $dbu}] [expr {double($sum_y) / [llength $far] / $dbu}]]
+  utl::info FLW 804 [format "%s: %d of %d clock sinks %.1f um from the driver at most, buffered by %s" \
+    [$net getName] [llength $far] [llength $sinks] [expr {double($farthest) / $dbu}] $name]
+}
 
 detailed_placement
 foreach inst $locked {
