@@ -157,14 +157,15 @@ ECO3_SPEF    := $(ECO3_CHECKS)/clock_tree/extracted.spef
 ECO3_CHECK   := env -C $(ECO3_TREE)
 ECO3_CHECK_DB := $(ECO3_OUT)/final.odb
 ECO3_CHECK_FLOORPLAN := $(FLOW_OUT)/floorplan.odb
+ECO3_CHECK_SYNCHRONIZERS := $(FLOW_OUT)/synchronizers.txt
 
 eco3-checks: $(ECO3_CHECK_DB)
 	@status=0; \
 	$(ECO3_CHECK) checks/clock_tree/run.sh --db $(ECO3_CHECK_DB) --out $(ECO3_CHECKS)/clock_tree || status=1; \
 	$(ECO3_CHECK) checks/hold_buffers/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --modes "$(ECO3_MODES)" --out $(ECO3_CHECKS)/hold_buffers || status=1; \
 	$(ECO3_CHECK) checks/idle_power/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --design $(ECO3_SRC)/design.json --bench $(ECO3_SRC)/tb/borneo_djr_tb.sv --out $(ECO3_CHECKS)/idle_power || status=1; \
-	$(ECO3_CHECK) checks/scan_shift/run.sh --db $(ECO3_CHECK_DB) --functional-cycles $(ECO1_FUNCTIONAL_CYCLES) --out $(ECO3_CHECKS)/scan_shift || status=1; \
-	$(ECO3_CHECK) checks/scan_capture/run.sh --db $(ECO3_CHECK_DB) --rtl-files $(ECO3_SRC)/rtl_files.txt --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO3_CHECKS)/scan_capture || status=1; \
+	$(ECO3_CHECK) checks/scan_shift/run.sh --db $(ECO3_CHECK_DB) --synchronizers $(ECO3_CHECK_SYNCHRONIZERS) --functional-cycles $(ECO1_FUNCTIONAL_CYCLES) --out $(ECO3_CHECKS)/scan_shift || status=1; \
+	$(ECO3_CHECK) checks/scan_capture/run.sh --db $(ECO3_CHECK_DB) --synchronizers $(ECO3_CHECK_SYNCHRONIZERS) --rtl-files $(ECO3_SRC)/rtl_files.txt --patterns $(ECO2_CAPTURE_PATTERNS) --out $(ECO3_CHECKS)/scan_capture || status=1; \
 	$(ECO3_CHECK) checks/scan_enable/run.sh --db $(ECO3_CHECK_DB) --spef $(ECO3_SPEF) --out $(ECO3_CHECKS)/scan_enable || status=1; \
 	$(ECO3_CHECK) checks/slvt_share/run.sh --db $(ECO3_CHECK_DB) --out $(ECO3_CHECKS)/slvt_share || status=1; \
 	$(ECO3_CHECK) checks/utilization/run.sh --db $(ECO3_CHECK_DB) --floorplan $(ECO3_CHECK_FLOORPLAN) --out $(ECO3_CHECKS)/utilization || status=1; \

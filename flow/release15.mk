@@ -49,7 +49,7 @@ release15-image: release15
 # OWN CHECKS AND SIGN-OFF
 # ECO 3's own checks, on this database
 release15-checks: release15
-	@$(MAKE) --no-print-directory eco3-checks ECO3_CHECK_DB=$(R15_OUT)/final.odb ECO3_CHECK_FLOORPLAN=$(R15_OUT)/floorplan.odb ECO3_CHECKS=$(R15_CHECKS)
+	@$(MAKE) --no-print-directory eco3-checks ECO3_CHECK_DB=$(R15_OUT)/final.odb ECO3_CHECK_FLOORPLAN=$(R15_OUT)/floorplan.odb ECO3_CHECK_SYNCHRONIZERS=$(R15_OUT)/synchronizers.txt ECO3_CHECKS=$(R15_CHECKS)
 
 # The release's runs give R15_SIGNOFF_FLAGS=--record, then --release in a run
 # of its own, which compares the figures with the record

@@ -74,7 +74,7 @@ run_logged "$CHECK_OUT/wrapper.log" 600 python3 checks/gates/netlist.py "$CHECK_
 rm -rf "$CHECK_OUT/gates"
 run_logged "$CHECK_OUT/gates_build.log" 3600 "${verilate[@]}" -Mdir "$CHECK_OUT/gates" -o bench \
   --trace-saif --trace-underscore --trace-depth 4 \
-  rtl/djr_pkg.sv checks/idle_power/power_top.sv "$bench" "$CHECK_OUT/wrapper.sv" "$CHECK_OUT/gates.v" \
+  "${rtl_files[0]}" checks/idle_power/power_top.sv "$bench" "$CHECK_OUT/wrapper.sv" "$CHECK_OUT/gates.v" \
   "${macros[@]}" checks/gates/cells.v "${kit_models[@]}"
 prepare_parasitics
 for run in "${runs[@]}"; do
