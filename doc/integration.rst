@@ -7,19 +7,17 @@ and the JPEG XS entropy decoder and inverse DWT on the east, with the APB, PTP
 time and scan on the north edge. The port-level rules are in the Interface
 document and the design behind them in the specification.
 
-The block handed over is release 1.4: release 1.1's routed database with
-ECO 1 on it (``scan_out`` gated by ``test_mode``, ID revision 2) and ECO 2 on
-that (capture timed as a third mode, 117 delay cells on the crossing paths
-under ``scan_clk``), placement and clock tree unchanged, with the views and
-reports of release 1.4 (Models by mode). Runs eco2-1 and
-release-1.3 are release 1.3's database (built twice), and a figure that ECO 2 does not change is given from the run
-that measured it first. Each measured figure below names its run. Run route-3
-is the database of release 1.0 (RTL of commit 25925da); run release-1.1 built
-release 1.1 again from nothing and repeated every figure of route-3 to the last
-digit, so a figure from route-3 holds for release 1.1. Runs eco1-1 and
-release-1.2 are release 1.2 (the same database built twice), and a figure that
-ECO 1 does not change is given from route-3. Each run record holds the report
-lines behind its figures.
+The block handed over is release 1.5: the release flow run again on the
+repaired sources, the frozen RTL with ECO 1's and ECO 3's patches and the
+constraints with ECO 3's, with its own placement, clock tree and routing, and
+capture timed and repaired as a third mode (run release-1.5). Every figure
+below names the run that measured it. The clock insertion and skew, the
+``scan_clk`` figures, the margins and the items open at hand-off are release
+1.5's. The outline, pins, power grid and models come from the same scripts in
+every release, and where a figure of them is given from an earlier run
+(route-3 is release 1.0, RTL of commit 25925da), that run is named and release
+1.5 was not measured for it. Each run record holds the report lines behind its
+figures.
 
 Outline and pins
 ----------------
@@ -220,9 +218,7 @@ the block's SDC: a maximum delay with clock latency ignored, and no hold check.
 A Gray pointer is bounded to the smaller of its two clocks' periods, because it
 can step in consecutive launch cycles, and a bit that arrives after the next
 step lets the other side take a mix of two steps. Both FIFO pointers are
-therefore bounded to one ``clk_core`` period (888 ps) in release 1.5's
-constraints. Release 1.4's constraints bound the read pointers to one MAC period
-(2,560 ps), which does not cover this case. Every other crossing is bounded to
+therefore bounded to one ``clk_core`` period (888 ps). Every other crossing is bounded to
 one period of its destination clock. The chip must not add paths between the
 block's clocks. ``ptp_time_ns`` must be launched from a ``clk_core`` register in the
 chip. The block uses bits [14:3] only.
@@ -238,10 +234,7 @@ included, from the block's own clock tree check with extracted parasitics and
 without the OCV derates. It counts from the clock port's first load, so the
 chip's own drive of the pin comes on top (10 to 23 ps with the constraints'
 ``BUFx2`` driver). Skew is the latest minus the earliest arrival. The figures
-are release 1.2's, from run eco1-1; ECO 1 rerouted pieces of 44 clock nets
-near its new cells and left the tree's cells and places as they were, so the
-figures moved by 1.3 ps at most (release 1.1, run route-3: ``clk_core`` 314.1 /
-78.0, 240.2 / 60.7 and 201.6 / 52.5 ps).
+are release 1.5's (run release-1.5).
 
 .. list-table::
    :header-rows: 1
@@ -252,27 +245,32 @@ figures moved by 1.3 ps at most (release 1.1, run route-3: ``clk_core`` 314.1 /
      - TT insertion / skew (ps)
      - FF insertion / skew (ps)
    * - ``clk_core``
-     - 314.8 / 77.9
-     - 240.8 / 60.7
-     - 202.1 / 52.5
+     - 319.8 / 59.9
+     - 245.5 / 41.8
+     - 207.1 / 37.3
    * - ``rx_clk_a``
-     - 213.3 / 48.3
-     - 157.9 / 36.5
-     - 127.9 / 30.4
+     - 212.6 / 59.2
+     - 158.5 / 45.4
+     - 129.3 / 38.6
    * - ``rx_clk_b``
-     - 227.4 / 57.5
-     - 168.5 / 44.0
-     - 137.3 / 37.5
+     - 229.3 / 60.5
+     - 168.6 / 45.0
+     - 136.1 / 37.3
    * - ``pclk``
-     - 181.3 / 19.4
-     - 135.9 / 18.2
-     - 111.8 / 18.3
+     - 170.4 / 12.7
+     - 124.7 / 10.5
+     - 100.1 / 9.5
+   * - ``scan_clk`` (shift and capture)
+     - 469.5 / 150.0
+     - 345.6 / 120.1
+     - 278.0 / 105.3
 
 For balancing at the chip level, the mean arrival at the port registers is
-what the port budgets count from. Sign-off's clock arrivals of run route-3, at
-the clock port with its driver, are 304.2, 230.6 and 190.9 ps for ``clk_core``
-at SS, TT and FF, 222.1, 161.6 and 128.7 ps for ``rx_clk_a``, 234.1, 170.6 and
-136.3 ps for ``rx_clk_b``, and 188.2, 136.4 and 108.6 ps for ``pclk``.
+what the port budgets count from. Sign-off's clock arrivals of run
+release-1.5, at the clock port with its driver, are 309.2, 234.3 and 194.0 ps
+for ``clk_core`` at SS, TT and FF, 217.3, 158.7 and 126.8 ps for ``rx_clk_a``,
+232.4, 168.3 and 133.6 ps for ``rx_clk_b``, 184.2, 132.5 and 104.6 ps for
+``pclk``, and 439.9, 318.9 and 251.5 ps for ``scan_clk`` in shift and capture.
 
 The Liberty models carry the block's own latency, without that driver: their
 clock tree and clock-to-output arcs are tables of the transition at the pin and
@@ -317,20 +315,21 @@ cell off. On release 1.2's database those models put the ``clk_core`` tree
 to 13 ps lower, so a chip timed with them would read the block's hold too
 well. Use only models from b7aea1d on.
 
-The ``clk_core`` skew at SS is 2 ps inside its limit. Its earliest sink is in
-the concealment branch at every corner.
+The ``clk_core`` skew at SS is 59.9 ps and its insertion delay 319.8 ps, 20 ps
+and 30 ps inside the limits. At SS its earliest sink is a read data register of
+ingress FIFO B and its latest an SRAM clock pin of reorder bank 1.
 
 In shift and capture ``scan_clk`` reaches every register through the root
-muxes. On release 1.4's database the own clock-tree check reads an insertion
-delay of 468.1, 334.5 and 259.3 ps and a skew of 112.5, 83.2 and 70.2 ps at SS,
-TT and FF (run eco3-0). The insertion delay misses the specification's 350 ps
-at SS, and the skew misses its 80 ps at SS and TT. At SS the trunk, the
-balancing pads and the root mux come ahead of domain trees of up to 237 ps, so
-every domain's registers are over 350 ps from the port. The ``pclk`` leg (ten
-``BUFx4f`` pads) arrives about 50 ps after the others, so the latest register
-(``apb_prdata[11]``) is on the ``pclk`` tree and the earliest in the
-concealment branch of ``clk_core``. A chip that shifts at 100 MHz has room for
-this latency, and the sign-off of both test modes holds with it.
+muxes. On release 1.5 the own clock-tree check reads an insertion
+delay of 469.5, 345.6 and 278.0 ps and a skew of 150.0, 120.1 and 105.3 ps at
+SS, TT and FF (run release-1.5). The insertion delay misses the specification's 350 ps at SS, and
+the skew misses its 80 ps at every corner. The trunk, the balancing pads and
+the root mux come ahead of each domain's own tree, so the registers are more
+than 350 ps from the port at SS, and the legs are balanced on placement
+estimates at SS only. The earliest register is in the ``rx_clk_b`` tree and
+the latest sink an SRAM clock pin of the ``clk_core`` tree. A chip that shifts
+at 100 MHz has room for this latency, and the sign-off of both test modes
+holds with it.
 
 Port budgets
 ------------
@@ -655,7 +654,7 @@ are now written with that condition taken off in a run-time copy of the kit's
 file, as the sign-off command's timer reads it, from the same constraints
 (``shift.sdc``, without ``set_driving_cell``). Because the scan flops' ``D`` and
 ``SI`` checks do not depend on ``SE``, the shift and capture models of a corner
-are the same but for their names. Use release 1.4's models only.
+are the same but for their names. Use models from release 1.4 on only.
 
 A chip that reads our ICG cells in its own OpenSTA sessions with ``scan_en``
 held at 1 meets the same fault at the top level. It must read the kit's SEQ
@@ -664,21 +663,20 @@ libraries the same way, or leave ``scan_en`` free in shift as our flow does.
 Open at hand-off
 ----------------
 
-Release 1.4 has SIGNOFF PASS from the sign-off command on ECO 2's
-configuration, in ``func``, ``shift`` and ``capture`` (run release-1.4), but it
-is not signed off: the own clock-tree check misses the ``scan_clk`` limits in
-shift and capture (Clocks), and the sign-off pending list holds those two misses.
+Release 1.5 has SIGNOFF PASS from the sign-off command on its configuration,
+in ``func``, ``shift`` and ``capture`` at SS, TT and FF (run release-1.5), but
+it is not signed off: the own clock-tree check misses the ``scan_clk`` skew and
+insertion limits in shift and capture (Clocks), and the sign-off pending list
+holds those two misses.
 
-Margins that the chip should know, releases 1.3 and 1.4 (runs eco2-1,
-release-1.3 and release-1.4):
+Margins that the chip should know, release 1.5 (run release-1.5):
 
-* ``clk_core`` skew at SS is 77.9 ps against 80 ps.
-* Hold in shift and capture at FF is met by 9.7 ps (+9.735; +2.256 in release
-  1.2), and in functional mode at FF by 11.0 ps. Flat timing at the top has read
-  hold inside a block 4 to 6 ps worse than the block alone.
-* Setup in functional mode at SS is met by 9.46 ps (9.6 in release 1.2).
-* ``scan_en`` reaches every scan flop and clock gate with 1.5 ns of setup slack
-  at SS when the tester drives it 4 ns after the edge.
+* Hold at FF is met by 6.15 ps in every mode (sign-off; the repair stage's
+  own timing reads 5.50 ps). Flat timing at the top has read hold inside a
+  block 4 to 6 ps worse than the block alone.
+* Setup in functional mode at SS is met by 10.38 ps.
+* ``clk_core`` skew at SS is 59.9 ps against 80 ps, and its insertion delay
+  319.8 ps against 350 ps.
 
 We read the views as an integrator would with the views check (Own sign-off
 checks, Hand-off views). In run route-3, and again in run release-1.2 on

@@ -185,6 +185,15 @@ Runs
      - 0 (global route)
      - 0 router violations after 8 passes; the route after repair stopped on DRT-1231 four times
      - not measured
+   * - release-1.5
+     - release flow on the repaired sources (RTL 25925da with ECO 1's and ECO 3's patches), scripts of 3f2a35c
+     - GDS, whole sign-off run, own checks, views (release 1.5)
+     - +10.38 (sign-off)
+     - 0
+     - +6.15 func, shift and capture FF
+     - 0 (global route)
+     - 0 router violations after the whole-block route after repair
+     - 12,162 routed
 
 place-4 ran from a clean clone through ``.ci/run`` (model tests, bench with
 mutants, reset simulation, placement in 711 s, early sign-off PARTIAL with sdc
@@ -198,4 +207,4 @@ place-6), ``cts-1.rst`` (cts-1 to cts-4), ``route-1.rst``, ``route-2.rst``, ``ro
 ``route-3-idle-power.rst``), ``mutants-2.rst``,
 ``mutants-3.rst``, ``mutants-4.rst``, ``release-1.1.rst``, ``eco1.rst``,
 ``release-1.2.rst``, ``eco2.rst``, ``release-1.3.rst``, ``release-1.4.rst``,
-``eco3-0.rst``, ``eco3-1.rst``, ``eco3-2.rst``.
+``eco3-0.rst``, ``eco3-1.rst``, ``eco3-2.rst``, ``release-1.5.rst``.

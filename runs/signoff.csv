@@ -44,3 +44,18 @@ borneo_djr-eco2,setup_slack_ns,0.009457
 borneo_djr-eco2,synth_cells,57646
 borneo_djr-eco2,timed_endpoints,117492
 borneo_djr-eco2,wire_length_um,522905
+borneo_djr-release15,bench_coef_gsps,4.5045
+borneo_djr-release15,bench_conceal_latency_cycles,5
+borneo_djr-release15,cell_area_um2,12161.5
+borneo_djr-release15,core_area_um2,40244.9
+borneo_djr-release15,die_area_um2,42034.1
+borneo_djr-release15,excepted_endpoints,804
+borneo_djr-release15,exceptions,44
+borneo_djr-release15,hold_slack_ns,0.006148
+borneo_djr-release15,max_delays_ns,13.448
+borneo_djr-release15,period_ns,0.888
+borneo_djr-release15,power_mw,90.8103
+borneo_djr-release15,setup_slack_ns,0.01038
+borneo_djr-release15,synth_cells,58386
+borneo_djr-release15,timed_endpoints,118152
+borneo_djr-release15,wire_length_um,531126
