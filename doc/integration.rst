@@ -664,7 +664,8 @@ Open at hand-off
 ----------------
 
 Release 1.5 has SIGNOFF PASS from the sign-off command on its configuration,
-in ``func``, ``shift`` and ``capture`` at SS, TT and FF (run release-1.5), but
+in ``func``, ``shift`` and ``capture`` at SS, TT and FF, and with the release
+bars (run release-1.5), but
 it is not signed off: the own clock-tree check misses the ``scan_clk`` skew and
 insertion limits in shift and capture (Clocks), and the sign-off pending list
 holds those two misses.

@@ -20,8 +20,8 @@ NUM_THREADS=12`` builds it (``flow/release15.mk``) into ``build/release15``.
 
 The second complete database has SIGNOFF PASS (28 checks) in func, shift and
 capture. Release 1.5 is not signed off: the own clock-tree check misses the
-``scan_clk`` skew and insertion limits in shift and capture, and some own
-checks and ``--release`` had not finished when this record was written.
+``scan_clk`` skew and insertion limits in shift and capture. Every other own
+check passes.
 
 Flow
 ----
@@ -258,8 +258,21 @@ as in every run since mutants-2, and 27 (``u_packet_control.u_merge.late_copy``
 stuck at 0), in the repaired relock rule; the design's own bench caught 90%
 against the bar of 85%. No test has been written for mutant 27 yet.
 
-``--release`` on the same database (``build/signoff/release15-release``) had
-not finished when this record was written.
+``signoff run signoff/borneo_djr_release15.toml --release`` on the same
+database, in a run of its own (40 minutes, ``build/signoff/release15-release``),
+compared its figures with that record::
+
+    PASS  gatesim      24 of 24 items passed, 2392 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS borneo_djr-release15: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A first try with ``--release --record`` together stopped at once (``SIGNOFF
+ERROR: CI and releases compare figures with the record; write it in a run of
+your own``).
+
+CI (``.ci/run`` on clean clones with an empty HOME and the lock beside them,
+two threads, beside the sign-off runs) exited 0 after 961 s at 68287dc, 1,152
+s at 3f2a35c and 1,210 s at 28a51d8.
 
 Own checks and views
 --------------------
@@ -283,9 +296,19 @@ list (the recipe of ``make release15-checks``), and the views check on
      - PASS: 13.04% of full load at TT
    * - scan shift
      - PASS: 16 chains, 17,457 flops; ``scan_out`` 0 in functional mode
-   * - scan capture, scan enable, SLVT share, utilization, FIFO pointer
-       bounds, four-state reset simulation
-     - not finished when this record was written
+   * - scan capture
+     - PASS: 17,457 scan flops and 94 off the chains match the RTL in 33
+       patterns, 579,096 values
+   * - scan enable
+     - PASS: setup +1,765.7 ps at SS, hold +998.9 ps at FF, 2,786 clock gates
+   * - SLVT share
+     - PASS: 5.68% (4,006 of 70,574)
+   * - utilization
+     - PASS: 54.45% at floorplan, 48.09% final
+   * - FIFO pointer bounds
+     - PASS: 16 first stages bounded to 888 ps, slowest 377.6 ps at SS
+   * - four-state reset simulation (patched RTL)
+     - PASS: 15,867 samples over 5 reset phases
    * - views
      - PASS: abstract, netlist, SPEF, GDS, SDC of three modes, and nine Liberty
        models (three modes at SS, TT and FF)
@@ -308,4 +331,3 @@ What was not run or is open
 - Mutant 27 survives; it needs a test.
 - The first database is not kept; its figures above are from its sign-off
   report and the stage reports, read before the second database replaced it.
-- The own checks named above and ``--release`` had not finished.

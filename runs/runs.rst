@@ -187,7 +187,7 @@ Runs
      - not measured
    * - release-1.5
      - release flow on the repaired sources (RTL 25925da with ECO 1's and ECO 3's patches), scripts of 3f2a35c
-     - GDS, whole sign-off run, own checks, views (release 1.5)
+     - GDS, sign-off runs with ``--record`` and ``--release``, own checks, views (release 1.5)
      - +10.38 (sign-off)
      - 0
      - +6.15 func, shift and capture FF

@@ -4,7 +4,7 @@ Borneo-DJR (`borneo_djr`) is the JPEG XS de-jitter and loss-concealment block of
 
 <img src="runs/release-1.5.png" width="600" alt="borneo_djr release 1.5 after routing: eight reorder banks along the south edge, row stores at the south-east corner, descriptor SRAMs above bank 4, logic above, coloured by unit">
 
-The block handed over is release 1.5, built by the scripts of commit 3f2a35c (run release-1.5, `runs/release-1.5.rst`). It has SIGNOFF PASS from the sign-off command on its configuration (`signoff/borneo_djr_release15.toml`, 28 checks) in three modes, `func`, `shift` and `capture`, at SS, TT and FF. The own checks of clock tree, hold buffers, idle power and scan shift and the views check have run on it; the scan capture, scan enable, SLVT, utilization and FIFO pointer checks and the four-state reset simulation of its RTL were still running when this was written, and `--release` had not finished. It is **not signed off**: the own clock-tree check misses the `scan_clk` skew and insertion limits in shift and capture (targets table, `signoff/pending`). Release 1.4 (commit 5d02586) is the release before it.
+The block handed over is release 1.5, built by the scripts of commit 3f2a35c (run release-1.5, `runs/release-1.5.rst`). It has SIGNOFF PASS from the sign-off command on its configuration (`signoff/borneo_djr_release15.toml`, 28 checks) in three modes, `func`, `shift` and `capture`, at SS, TT and FF. Every other own check passes on it, the views check and the four-state reset simulation of its RTL included. `--release` passes on the same database (29 checks, the record of figures included). It is **not signed off**: the own clock-tree check misses the `scan_clk` skew and insertion limits in shift and capture (targets table, `signoff/pending`). Release 1.4 (commit 5d02586) is the release before it.
 
 - **Release 1.5** is the release flow run again on the repaired sources (`make release15`, run release-1.5, `runs/release-1.5.rst`). The RTL is the frozen RTL with ECO 1's patch (ID `32'h444A_5202`) and ECO 3's (`eco/eco3_rtl.patch`): a lagging path's late copies no longer relock a drained stream, so no packet leaves `m_pkt` twice; a complete slot stays due until it is released, however long `m_pkt` stalls; and a counter read that meets its domain's reset ends with `pslverr`. The constraints bound both pointers of each ingress FIFO to one `clk_core` period (`eco/eco3_constraints.patch`), and capture is timed and repaired as a third mode after routing. ECO 1's gates, which hold `scan_out` at 0 in functional mode, are added to the routed database by `eco/release15_patch.tcl`, with a buffer for each of two clock leaves whose registers lay over 80 um from their driver. The bench with ECO 1's and ECO 3's tests (`eco/bench.patch`, `eco/eco3_bench.patch`) passes on it, and the three ECO 3 cases fail on release 1.4's RTL (run eco3-0). Placement, clock tree and routing are new.
 - ECO 3 as an ECO on release 1.4's database (`make eco3`, runs eco3-0 to eco3-2) did not finish: its repair after routing was never routed. Its scripts stay in `eco/`, outside `make signoff` and CI, and last ran at commit ccc40e8 (run eco3-2). Release 1.5 uses its patches, its three-mode repair after routing (`eco/eco3_repair.sh`) and its sign-off configuration without the frozen table (`signoff/borneo_djr_release15.toml`).
@@ -30,17 +30,17 @@ Every figure is release 1.5's, from run release-1.5, unless another run is named
 | insertion delay | at most 350 ps | clk_core 319.8 ps at SS (from the port's first load); MAC and APB clocks up to 229.3 ps | own check | closed |
 | scan_clk insertion (shift and capture) | at most 350 ps | 469.5 ps at SS, 345.6 at TT, 278.0 at FF | own check | open, `signoff/pending` |
 | clock slew at TT | at most 60 ps | 34.8 ps | sign-off | closed |
-| SLVT share | at most 28% of cells | not finished when this was written | own check | open |
+| SLVT share | at most 28% of cells | 5.68% (4,006 of 70,574 cells) | own check | closed |
 | idle standard-cell power | at most 15% of full load | 13.04% at TT | own check | closed |
 | static IR drop | at most 3% per rail | 2.56% (17.9 mV) | sign-off | closed |
 | DRC, LVS, routing | clean | 0 router markers, DRC and LVS pass | sign-off | closed |
 | scan shift | every chain shifts | 16 chains (203 to 1,866 flops, 17,457 scan flops) shift without error; with `test_mode` 0 every `scan_out` stays 0 over 2,000 cycles | own check | closed |
-| scan capture | every flop takes its next state | not finished when this was written | own check | open |
-| scan enable | settles within the tester's budget | not finished when this was written | own check | open |
-| FIFO pointer bounds | each Gray pointer bit within one `clk_core` period | not finished when this was written | own check | open |
+| scan capture | every flop takes its next state | 17,457 scan flops and 94 flops off the chains match the RTL in 33 patterns (all ones and 32 random), 579,096 values | own check | closed |
+| scan enable | settles within the tester's budget | setup +1,765.7 ps at SS, hold +998.9 ps at FF, into 17,457 scan flops and 2,786 clock gates | own check | closed |
+| FIFO pointer bounds | each Gray pointer bit within one `clk_core` period | 16 of 16 first stages bounded to 888 ps, slowest path 377.6 ps at SS | own check | closed |
 | gate simulation | every bench run on both netlists | 24 of 24 items, from three random starts and from all ones | sign-off | closed |
 | die area | at most 42,035 um2 | 42,034 um2 (251.10 x 167.40 um) | sign-off | closed |
-| starting utilization | 54% | not finished when this was written | own check | open |
+| starting utilization | 54% | 54.45% at floorplan (final standard-cell utilization 48.09% of the core left by macros and halos) | own check | closed |
 | cell count | about 50,000 | 58,386 synthesized, 70,574 placed and routed (fill and taps aside) | sign-off | closed |
 
 Figures that rest on the SRAMs' typical-only Liberty (derated by 10%) are estimates, and so are the power and IR figures, which take the SRAMs' power from the locked macro figures.
