@@ -1,7 +1,7 @@
 diff --git a/tb/borneo_djr_tb.sv b/tb/borneo_djr_tb.sv
 --- a/tb/borneo_djr_tb.sv
 +++ b/tb/borneo_djr_tb.sv
-@@ -853,6 +853,10 @@ module borneo_djr_tb;
+@@ -853,6 +853,10 @@
        end
      end
      if (have_last[s] && seq != ((last_seq[s] + 1) & 16'hFFFF)) begin
@@ -12,7 +12,7 @@ diff --git a/tb/borneo_djr_tb.sv b/tb/borneo_djr_tb.sv
        if (!jump_ok[s]) begin
          fail($sformatf("stream %0d: %s of seq %0d follows seq %0d, expected seq %0d",
                         s, loss ? "loss beat" : "packet", seq, last_seq[s], (last_seq[s] + 1) & 16'hFFFF));
-@@ -2563,6 +2567,71 @@ module borneo_djr_tb;
+@@ -2563,6 +2567,111 @@
        end
      end
      check_stream_counters();
@@ -42,6 +42,46 @@ diff --git a/tb/borneo_djr_tb.sv b/tb/borneo_djr_tb.sv
 +    if (last_seq[0] != ((restart_seq + 39) & 16'hFFFF)) begin
 +      fail($sformatf("stream 0 did not relock after a sender restart at seq %0d, behind its head (last seq %0d)",
 +                     restart_seq, last_seq[0]));
++    end
++    check_stream_counters();
++
++    // A late copy once a restart's headers have filled the relock count. The
++    // late header is dropped and leaves the count full, so the next header of
++    // the restart relocks the stream. All on path B, one header a packet.
++    begin
++      int head_seq = last_seq[0];
++      int late_key;
++      restart_seq = (head_seq - rnd_range(700, 2000)) & 16'hFFFF;
++      restart_sender(0, restart_seq);
++      jump_ok[0] = 1'b1;
++      at = $realtime + 50.0;
++      for (int i = 0; i < 63; i++) begin
++        int key = new_packet(0, 16);
++        rec[key].optional = 1'b1;
++        send_both(key, -1.0, at, F_NONE, F_NONE, 1'b0, 1'b0);
++        at = at + 32.0;
++      end
++      restart_sender(0, head_seq - rnd_range(1, 500));
++      late_key = new_packet(0, 16);
++      rec[late_key].optional = 1'b1;
++      send_both(late_key, -1.0, at, F_NONE, F_NONE, 1'b0, 1'b0);
++      at = at + 32.0;
++      restart_sender(0, restart_seq + 63);
++      for (int i = 0; i < 8; i++) begin
++        int key = new_packet(0, 16);
++        rec[key].optional = 1'b1;
++        send_both(key, -1.0, at, F_NONE, F_NONE, 1'b0, 1'b0);
++        at = at + 32.0;
++      end
++      wait_links_idle();
++      #(UNIT_NS * real'(delay_of[0]) + 400.0);
++      if (rec[late_key].outcome != 0) begin
++        fail($sformatf("stream 0: late copy seq %0d with the relock count full left m_pkt", late_key & 16'hFFFF));
++      end
++      if (last_seq[0] != ((restart_seq + 70) & 16'hFFFF)) begin
++        fail($sformatf("stream 0 did not relock on the restart header after a late copy (restart at seq %0d, last seq %0d)",
++                       restart_seq, last_seq[0]));
++      end
 +    end
 +    check_stream_counters();
 +  endtask
@@ -84,7 +124,7 @@ diff --git a/tb/borneo_djr_tb.sv b/tb/borneo_djr_tb.sv
    endtask
  
    task automatic run_exhaust();
-@@ -2626,6 +2695,35 @@ module borneo_djr_tb;
+@@ -2626,6 +2735,35 @@
      counter_value(R_CORE, 6 * num_streams + 2, value);
      if (value != pages) fail($sformatf("%0d copies found no page during early release", value - pages));
      early_ok = 1'b0;
@@ -120,7 +160,7 @@ diff --git a/tb/borneo_djr_tb.sv b/tb/borneo_djr_tb.sv
      check_stream_counters();
      capacity_after = 1'b1;
    endtask
-@@ -3090,6 +3188,56 @@ module borneo_djr_tb;
+@@ -3090,6 +3228,56 @@
        end
      end
      check_stream_counters();

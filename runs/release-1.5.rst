@@ -256,7 +256,26 @@ index registers among them) rest on 20,000 random cycles rather than a proof.
 The mutant draw had two survivors: 23 (``u_packet_control.busy`` stuck at 0),
 as in every run since mutants-2, and 27 (``u_packet_control.u_merge.late_copy``
 stuck at 0), in the repaired relock rule; the design's own bench caught 90%
-against the bar of 85%. No test has been written for mutant 27 yet.
+against the bar of 85%.
+
+Mutant 27 removes the veto by which a late copy never relocks. It shows only
+when a trailing header meets a full relock count, and no case sent one after
+63 counted headers. After these runs, ECO 3's bench patch got a case in
+``test=lock``: once a restart 700 to 2,000 behind the head has sent 63 headers
+on path B, a copy 1 to 500 behind the head must be dropped, and the next
+restart header must relock the stream. The first try failed on the repaired
+RTL because the bench's order check was not told of the jump
+(``packet of seq 18324 follows seq 19073``); with that set, bench 19 of 19
+passed, and on a copy of the RTL with ``late_copy`` tied to 0 the case
+failed::
+
+    fail run/test=lock: BENCH FAIL at 150842.500 ns: stream 0: late copy seq 18919 with the relock count full left m_pkt
+
+``make bench`` with the new case (lock, design, bench, coverage and mutants
+on release 1.5's configuration) then passed 5 of 5: bench 19 of 19, mutant 27
+caught, the design's own bench at 93.3%, mutant 23 the only survivor. The
+sign-off runs above ran the bench without this case; the design and its
+database are unchanged by it.
 
 ``signoff run signoff/borneo_djr_release15.toml --release`` on the same
 database, in a run of its own (40 minutes, ``build/signoff/release15-release``),
@@ -328,6 +347,5 @@ What was not run or is open
   (``signoff/pending``).
 - Hold at FF is +6.15 ps, under the repair's 10 ps aim: the whole-block route
   after the repair costs about 4.5 ps that the repair cannot see.
-- Mutant 27 survives; it needs a test.
 - The first database is not kept; its figures above are from its sign-off
   report and the stage reports, read before the second database replaced it.
