@@ -61,7 +61,7 @@ The RTL is frozen at commit 25925da. The die outline is a locked figure: 251.10 
 - The release flow's own repair stage (`flow/eco.sh`, kept for release 1.1) extracts parasitics in the session that repairs and writes the database. Extraction rewrites the routed wires, and a database written so does not route (2.5 million router markers in ECO 2's first try, `runs/eco2.rst`). Releases 1.1 and 1.2 never ran a repair pass. ECO 2, ECO 3 and release 1.5 repair on a SPEF from a session of its own (`eco/capture_repair.tcl`).
 - `eco/route.tcl` repeats the detailed route and marker count of `flow/eco_route.tcl` (17 lines), which stays as release 1.1 built it.
 - Mutant 23 (`u_packet_control.busy` stuck at 0) survives both benches. Two proofs that would show it equivalent stayed undecided (`runs/mutants-3.rst`, `runs/mutants-4.rst`). In run release-1.5 the draw also had a second survivor, mutant 27 (`u_packet_control.u_merge.late_copy` stuck at 0, in the repaired relock rule), and the design's own bench caught 90% (bar 85%). ECO 3's bench patch now has a test for it in `test=lock` (a late copy after a restart's headers have filled the relock count must be dropped, and the next restart header must relock): it passes on the repaired RTL and fails on a copy with that mutant (`late copy seq 18919 with the relock count full left m_pkt`). The sign-off runs of release 1.5 ran the bench without it; `make bench` (lock, design, bench, coverage, mutants) with it passed 5 of 5, mutant 27 caught and the design's own bench at 93.3%, mutant 23 the only survivor.
-- Thin margins: hold at FF is +6.15 ps in every mode (sign-off), thinner than release 1.4's +9.735 ps and within the 4 to 6 ps by which flat timing of a chip on this kit has read hold inside a block worse than the block alone; the repair after routing aimed at 10 ps and lost about 4.5 ps to the whole-block route that follows it. Func setup at SS is +10.38 ps.
+- Thin margins: hold at FF is +6.15 ps in every mode (sign-off), only just above the 4 to 6 ps by which flat timing of a chip on this kit has read hold inside a block worse than the block alone; the repair after routing aimed at 10 ps and lost about 4.5 ps to the whole-block route that follows it. Func setup at SS is +10.38 ps.
 - The capture simulation runs without delays. It checks the function of the capture cycle, and its timing rests on sign-off. A swap of two flops in the chain map that both hold their value through the capture is not seen by it.
 - In the RTL, the playout scheduler's `eligible` table and the APB read decode are indexed past their ends in states that the function never reaches (the capture simulation's all-ones pattern, 102 values on 60 flops left uncompared there, `runs/eco2.rst`).
 - Liberty models written before b7aea1d (release 1.1 as built at 2182f70, run eco1-1) count the constraints' input driving cell into every arc; only models from b7aea1d on are fit for hand-off. The views check reads the models' pins and arcs but times no chip against them.
