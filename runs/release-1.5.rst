@@ -151,7 +151,7 @@ The fifth failure was new::
     FAIL  clocks       21 of 24 items passed, 1443 s
             fail slew/func/TT: 101.77 ps (at most 60), u_packet_buffer.u_reader.m_pkt_tuser[0]_reg/CLK; 9 of 17551 pins over
 
-A session on that database showed the net: ``clknet_4_6__leaf_clk_core_aon13924_regs``,
+A scratch OpenROAD session on that database (not in the repository) showed the net: ``clknet_4_6__leaf_clk_core_aon13924_regs``,
 a ``BUFx12`` at (141.8, 133.2) um driving the clock pins of nine registers at x
 = 211 to 239 um (``m_pkt_tuser[0]``, ``m_pkt_tvalid``, the reset synchronizer of
 ``clk_core`` and the branch enables), up to 108 um away. A count of every clock
