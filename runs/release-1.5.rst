@@ -156,7 +156,8 @@ a ``BUFx12`` at (141.8, 133.2) um driving the clock pins of nine registers at x
 = 211 to 239 um (``m_pkt_tuser[0]``, ``m_pkt_tvalid``, the reset synchronizer of
 ``clk_core`` and the branch enables), up to 108 um away. A count of every clock
 net by its farthest register or gate clock pin found two beyond 80 um (that
-one, and an always-on leaf with four gates at 143 um), the next at 61 um.
+one, and an always-on leaf with four gates at 143 um), the next at 61 um, in
+another scratch session.
 
 The own clock-tree check on that database read ``clk_core`` at 59.7 ps of skew
 and 319.8 ps of insertion at SS, and ``scan_clk`` at 148.5 ps and 469.5 ps.
